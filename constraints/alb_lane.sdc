@@ -68,13 +68,19 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 # the band wire and the skew between the top's tree and the lane's mean
 # arrival come on top. 350 ps (42% of the period) covers that with room, and
 # leaves the lane 458 ps less setup for its own side of each path.
+# The band outputs were rebudgeted once from flat timing across the four lane
+# placements (doc/budgets.rst, Lane rebudget from flat timing): the worst
+# external delay on the same path, 382 ps, rounded up to 390 ps, plus 25 ps,
+# gives 415 ps. Every other group keeps its budget.
 set north_budget 300
 set scan_budget 450
-set band_budget 350
+set band_in_budget 350
+set band_out_budget 415
 if {$mode eq "shift"} {
   set north_budget 4000
   set scan_budget 4000
-  set band_budget 4000
+  set band_in_budget 4000
+  set band_out_budget 4000
 }
 
 source /opt/signoff/sdc.tcl
@@ -90,7 +96,7 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
-set_input_delay {*}$outside -max $band_budget $band_inputs
+set_input_delay {*}$outside -max $band_in_budget $band_inputs
 set_input_delay {*}$outside -min 0 $band_inputs
-set_output_delay {*}$outside -max $band_budget $band_outputs
+set_output_delay {*}$outside -max $band_out_budget $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs

@@ -8,10 +8,10 @@ delay counted from the mean clock arrival at the registers, with a BUFx4
 driver on inputs and the stated load on outputs. In shift mode every port
 gets 4 ns of the 10 ns period.
 
-These were set at RTL freeze. The lane is rebudgeted once from the worst
+These were set at RTL freeze. The lane was rebudgeted once from the worst
 context at each port across its four placements after the first flat timing;
 the last section records the old and new budgets with the slack in each
-placement.
+placement, and the lane's budgets have been frozen since.
 
 Lane
 ----
@@ -34,10 +34,15 @@ Lane
      - the slice's scan pins
      - 450
      - 10
-   * - ``mtr_*``, ``cfg_*``, ``rst_n``, ``scan_en``
+   * - ``mtr_*``, ``cfg_*``, ``rst_n``, ``scan_en`` inputs
      - south
      - registers of the top in the band
      - 350
+     - 10
+   * - ``mtr_ready``, ``cfg_rsp_*`` outputs
+     - south
+     - registers of the top in the band
+     - 415 (350 until the rebudget below)
      - 10
 
 Monitor
@@ -162,9 +167,11 @@ their budget in context (up to 399 and 548 ps), because the top adds up to
 count from a top register's clock arrival rather than the lane's mean; the
 lane covers this today with slack of at least 219 and 71 ps. The band inputs
 stay at 350 ps: their worst path alone is ``mtr_valid`` into a clock-gate
-enable, while ``cfg_req_data`` of every lane is driven from one register in
-the monitor's link, because synthesis merged the equal request-data
-registers of the five links.
+enable. In that run ``cfg_req_data`` of every lane was driven from one
+register in the monitor's link, because synthesis had merged the equal
+request-data registers of the five links; the links now keep their own two
+stages (rtl/alb_top_regbus.v), as the specification gives.
 
-The new budgets are not yet in constraints/alb_lane.sdc, and the lane has not
-been rebuilt with them, so the lane constraints are not frozen yet.
+The new band-output budget is in constraints/alb_lane.sdc and in the lane's
+sign-off configuration, and the lane was rebuilt with it (lane_final_03).
+The lane constraints are frozen from then on.

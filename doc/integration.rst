@@ -41,8 +41,9 @@ from the final routed databases into ``build/handoff/<level>/`` (``alb_lane``,
        rebudget of the lane, with the slack of each lane placement
      - ``alb_lane``, ``alb_monitor``
 
-The budget table is written to runs/ after the first flat timing and is
-copied into the hand-off. The lane's constraints are frozen from then on, and
+The budget table is doc/budgets.rst, with the lane's rebudget after the
+first flat timing, and is copied into the hand-off. The lane's constraints
+were rebuilt with the rebudget (lane_final_03) and are frozen from then on, and
 the same set serves all four placements. The SRAM views are typical only, so
 timing that rests on them is an estimate.
 

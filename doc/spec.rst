@@ -635,6 +635,16 @@ reason from a report, a review finding or a failing test, and the run record
 that gives it. The outlines below are those of the first layouts from the
 frozen RTL, and the slice's die area is held to them.
 
+Changes after the freeze:
+
+* The register-bus link (``alb_top_regbus``) keeps its two request-data
+  stages with a ``keep`` attribute. The lane's rebudget from flat timing
+  (doc/budgets.rst) found that synthesis had merged the equal request-data
+  registers of the five links into one register, which drove every
+  partition's ``cfg_req_data`` across the band, against the two stages a link
+  that this specification gives. Function is unchanged; the slice's
+  equivalence check compares the new netlist with the RTL.
+
 .. list-table::
    :header-rows: 1
 

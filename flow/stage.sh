@@ -75,7 +75,11 @@ main() {
       previous=place
       variables="LAYER_PARASITICS_FILE CTS_BUF_LIST CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE
         CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING LEVEL_SDC
-        SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUF_CELL"
+        SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUF_CELL CLOCK_PORT_NAME CLOCK_PORT_BUFFER"
+      # The top's own tree settings, hashed only where they exist
+      if [ "$level" = alb_slice ]; then
+        variables="$variables TOP_CLOCK_BUFFER TOP_CLOCK_DELAY_BUFFER TOP_CTS_ARGS TOP_CLOCK_SLEW_TARGET TOP_CLOCK_GROUP_EARLY"
+      fi
       files="$flow_dir/lib/common.tcl $flow_dir/lib/clock_tree.tcl"
       targets="do-cts"
       result=$results/4_cts.odb

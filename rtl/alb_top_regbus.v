@@ -22,9 +22,16 @@ module alb_top_regbus (
   reg       req_valid_near;    // at the decoder
   reg [7:0] req_data_near;
 
+  // Every link's partition gets the same request data, so synthesis would
+  // merge the links' data stages into one register that drives all five
+  // partitions across the band. Each link keeps its own two stages.
+  (* keep *)
   always @(posedge clk) begin
     req_data_near <= master_req_data;
     cfg_req_data  <= req_data_near;
+  end
+
+  always @(posedge clk) begin
     if (rst) begin
       req_valid_near <= 1'b0;
       cfg_req_valid  <= 1'b0;

@@ -198,14 +198,18 @@ if {$level eq "alb_slice"} {
       lappend problems [format "lane at %.2f has %.2f um to the north core edge (strip %.2f um)" \
         $xl [expr {$core_yh - $yh}] $north_strip]
     }
-    if {$previous ne "" && abs($xl - [lindex $previous 2] - $channel) > 0.2} {
+    if {$previous ne "" && ($xl - [lindex $previous 2] > $channel + 0.0005
+        || $xl - [lindex $previous 2] < $channel - 0.2)} {
       lappend problems [format "%.2f um between lanes at %.2f" [expr {$xl - [lindex $previous 2]}] $xl]
     }
     set previous $lane
   }
   lassign $monitor mxl myl mxh myh
+  # The slice's core is whole rows tall and the partitions snap to 0.048 um,
+  # so the band is one channel less up to one row and two snaps, never more.
   set band [expr {[lindex $lanes 0 1] - $myh}]
-  if {abs($band - $channel) > 0.2} {
+  set band_least [expr {$channel - $::env(ROW_HEIGHT) - 2 * 0.048}]
+  if {$band > $channel + 0.0005 || $band < $band_least} {
     lappend problems [format "band %.2f um" $band]
   }
   if {abs($myl - $core_yl - $south_strip) > $strip_tolerance || $myl - $core_yl > $channel} {

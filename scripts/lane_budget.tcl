@@ -16,8 +16,8 @@ set groups {
   {path     out {path_*}                                                 north_budget north_budget}
   {scan_in  in  {scan_in*}                                               scan_budget  west_budget}
   {scan_out out {scan_out*}                                              scan_budget  west_budget}
-  {band_in  in  {mtr_valid mtr_dest* mtr_beat* mtr_data* cfg_req_* rst_n scan_en} band_budget {}}
-  {band_out out {mtr_ready cfg_rsp_*}                                    band_budget  {}}
+  {band_in  in  {mtr_valid mtr_dest* mtr_beat* mtr_data* cfg_req_* rst_n scan_en} band_in_budget {}}
+  {band_out out {mtr_ready cfg_rsp_*}                                    band_out_budget {}}
 }
 
 if {![info exists ::env(CHECK_CORNER)]} {

@@ -61,12 +61,13 @@ output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# South edge, facing the top's registers in the band
+# South edge, facing the top's registers in the band. The outputs were
+# rebudgeted once from flat timing (doc/budgets.rst): 350 to 415 ps.
 [[timing.port]]
 name = ["mtr_*", "cfg_*", "rst_n", "scan_en", "clk"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.415]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

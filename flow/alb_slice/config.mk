@@ -89,7 +89,19 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export TOP_CLOCK_BUFFER       = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)}
+# Buffers every 25 um at most along the tree builder's branches: without a
+# distance its last nets ran up to 75 um and slew reached 127.5 ps at SS
+# (slice_final_03); trials at the tree stage of 40, 25, 20 and 15 um read 80,
+# 79, 75 and 75 ps in the placement estimate, and 25 left the fewest pins over
+# 60 ps. Stronger buffers in the list made the builder form larger clusters
+# (128 ps). The hook then repairs every clock net to TOP_CLOCK_SLEW_TARGET ps
+# in the placement estimate.
+export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 25 \
+  -buf_list {$(CTS_BUF_LIST)}
+export TOP_CLOCK_SLEW_TARGET = 50
+# Leaf groups of top registers more than this many ps before their mean get a
+# delay buffer (flow/lib/top_clock_done.tcl)
+export TOP_CLOCK_GROUP_EARLY = 18
 export PRE_CTS_TCL  = $(FLOW_LIB)/top_clock.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/top_clock_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

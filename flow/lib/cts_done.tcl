@@ -65,6 +65,41 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# CLOCK PORT BUFFER
+# Where CLOCK_PORT_BUFFER names a cell, the clock port drives one buffer of
+# that cell next to its pin, and the buffer drives what the port drove. The
+# outside driver then sees a few microns of wire and one input, instead of the
+# wire to the tree's root buffers, whose input slew at SS was 73.5 ps against
+# the 60 ps limit (lane_final_02).
+if {[info exists ::env(CLOCK_PORT_BUFFER)] && $::env(CLOCK_PORT_BUFFER) ne ""} {
+  set port [$block findBTerm $::env(CLOCK_PORT_NAME)]
+  set port_net [$port getNet]
+  set master [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "cts: no master $::env(CLOCK_PORT_BUFFER)"
+  }
+  set loads [$port_net getITerms]
+  lassign [rect_um [$port getBBox]] pxl pyl pxh pyh
+  lassign [core_um] cxl cyl cxh cyh
+  lassign [master_size_um $::env(CLOCK_PORT_BUFFER)] bw bh
+  set x [expr {min(max(($pxl + $pxh) / 2 - $bw / 2, $cxl), $cxh - $bw)}]
+  set y [expr {min(max(($pyl + $pyh) / 2, $cyl), $cyh - $bh)}]
+  set buffer [odb::dbInst_create $block $master clkbuf_port]
+  $buffer setLocation [um_to_dbu [expr {$cxl + floor(($x - $cxl) / 0.054) * 0.054}]] \
+    [um_to_dbu [expr {$cyl + floor(($y - $cyl) / $bh) * $bh}]]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_port]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  puts "cts: clock port [$port getName] drives clkbuf_port ([$master getName]), which drives [llength $loads] loads"
+  global_connect
+}
+
 # CONSTRAINTS WITH THE BUILT TREE
 # The port delays count from the registers' mean clock arrival, which exists
 # only now, so the committed SDC is read again before timing repair.

@@ -1,19 +1,25 @@
 # TOP CLOCK TRUNK AND BRANCHES
-# The clk pin on the west edge feeds a trunk of buffers along the band to a hub
-# midway between the lanes' clock pins. From the hub, a west and an east buffer
-# each feed the clock pins of two lanes over equal lengths, one buffer feeds
-# the monitor, and one is the root of the top's own register tree, which the
-# tree builder makes. top_clock_done.tcl then balances the branches against
-# the partitions' insertion delays.
+# The clk pin on the west edge feeds a buffer beside it and a trunk of buffers
+# along the band to a hub midway between the lanes' clock pins. The hub drives
+# one tap buffer beside it for each branch: a west and an east tap each feed a
+# side buffer, which feeds the clock pins of two lanes over equal lengths, one
+# tap feeds the monitor, and one is the root of the top's own register tree,
+# which the tree builder makes. top_clock_done.tcl then balances the branches
+# against the partitions' insertion delays.
+#
+# In slice_final_03 the hub drove the four branches' long wires itself and the
+# trunk's first wire ran 64 um from the pin: at SS the side buffers' inputs saw
+# 82.2 and 73.7 ps of slew against 60. Each long wire now has a driver of its
+# own, and trunk buffers stand at most trunk_step apart.
 # The flow sources hooks inside a procedure, so shared names are global.
-global block buffer_master
+global block buffer_master hub hub_x band_y
 source $::env(FLOW_LIB)/common.tcl
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
 if {$buffer_master eq "NULL"} {
   error "no master $::env(TOP_CLOCK_BUFFER)"
 }
-set trunk_step 90.0
+set trunk_step 60.0
 
 proc box_centre {box} {
   lassign [rect_um $box] xl yl xh yh
@@ -61,18 +67,24 @@ set lane_x [lmap lane $lanes {lindex [box_centre [[$lane findITerm clk] getBBox]
 set west_x [expr {([lindex $lane_x 0] + [lindex $lane_x 1]) / 2}]
 set east_x [expr {([lindex $lane_x 2] + [lindex $lane_x 3]) / 2}]
 set hub_x [expr {($west_x + $east_x) / 2}]
-set steps [expr {int(ceil(($hub_x - $pin_x) / $trunk_step))}]
-set net $clk_net
+lassign [core_um] core_xl core_yl core_xh core_yh
+set start_x [expr {max($pin_x, $core_xl) + 1.0}]
+set net [clock_buffer clk_trunk_0 $start_x $pin_y $clk_net]
+set steps [expr {int(ceil(($hub_x - $start_x) / $trunk_step))}]
 for {set step 1} {$step < $steps} {incr step} {
-  set net [clock_buffer clk_trunk_$step [expr {$pin_x + ($hub_x - $pin_x) * $step / $steps}] $band_y $net]
+  set net [clock_buffer clk_trunk_$step [expr {$start_x + ($hub_x - $start_x) * $step / $steps}] $band_y $net]
 }
 set hub [clock_buffer clk_hub $hub_x $band_y $net]
+proc hub_tap {name} {
+  global hub hub_x band_y
+  return [clock_buffer clk_hub_$name $hub_x $band_y $hub]
+}
 
 # PARTITION BRANCHES
 # Each lane's branch is hub to side buffer to lane buffer to pin, the same
 # length for all four.
-set west [clock_buffer clk_west $west_x $band_y $hub]
-set east [clock_buffer clk_east $east_x $band_y $hub]
+set west [clock_buffer clk_west $west_x $band_y [hub_tap west]]
+set east [clock_buffer clk_east $east_x $band_y [hub_tap east]]
 set index 0
 foreach lane $lanes x $lane_x {
   set side [expr {$index < 2 ? $west : $east}]
@@ -83,18 +95,17 @@ foreach lane $lanes x $lane_x {
   incr index
 }
 set monitor_x [lindex [box_centre [[$monitor findITerm clk] getBBox]] 0]
-set branch [clock_buffer clk_[$monitor getName] $monitor_x $band_y $hub]
+set branch [clock_buffer clk_[$monitor getName] $monitor_x $band_y [hub_tap monitor]]
 set iterm [dict get $partition_pins [$monitor getName]]
 $iterm disconnect
 $iterm connect $branch
 
 # TOP REGISTERS
 # Every other sink moves to the root of the top's tree
-set top_root [clock_buffer clk_top $hub_x $band_y $hub]
+set top_root [clock_buffer clk_top $hub_x $band_y [hub_tap top]]
 set moved 0
 foreach iterm [$clk_net getITerms] {
-  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clk_trunk_1"} continue
-  if {$steps == 1 && [[$iterm getInst] getName] eq "clk_hub"} continue
+  if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clk_trunk_0"} continue
   $iterm disconnect
   $iterm connect $top_root
   incr moved

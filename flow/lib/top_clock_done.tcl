@@ -1,5 +1,5 @@
 # The flow sources hooks inside a procedure, so shared names are global.
-global block balance_corner delay_cell inserted partitions
+global block balance_corner delay_cell inserted partitions balance_offset
 source $::env(FLOW_LIB)/common.tcl
 set block [ord::get_db_block]
 
@@ -9,6 +9,145 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
+
+# CLOCK SLEW REPAIR
+# The tree builder's last nets each drive a dozen leaf buffers over up to
+# 75 um, and their inputs saw up to 127.5 ps of slew at SS in slice_final_03
+# against the own check's 60 ps; the clock gates' inputs up to 95 ps. Until
+# every clock pin of the top's tree has at most TOP_CLOCK_SLEW_TARGET ps in the
+# placement estimate (which read about 10% under the extracted slew), the
+# worst net's driver is made stronger. Once it is the strongest, its loads are
+# split into two halves along the net's longer side and the far half moves to
+# a copy of the driver at that half's centre, fed from the driver's input, so
+# that no branch gets a level more than its neighbours; a single load behind a
+# long wire gets a buffer halfway instead. The balance below then works on the
+# repaired tree.
+set clock_slew_target $::env(TOP_CLOCK_SLEW_TARGET)
+set clock_upsizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc worst_clock_net {} {
+  set block [ord::get_db_block]
+  set worst {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} continue
+    set output [sta::find_pin "[$inst getName]/Y"]
+    if {$output eq "NULL" || ![sta::is_clock $output]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set net_worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set pin "[$load getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [sta::find_pin $pin] slew_max]
+      set net_worst [expr {max($net_worst, $slew)}]
+      lappend loads $iterm
+    }
+    if {[llength $worst] == 0 || $net_worst > [lindex $worst 0]} {
+      set worst [list $net_worst $inst $loads]
+    }
+  }
+  return $worst
+}
+proc load_points {loads} {
+  set points {}
+  foreach iterm $loads {
+    lassign [rect_um [[$iterm getInst] getBBox]] xl yl xh yh
+    lappend points [list [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}] $iterm]
+  }
+  return $points
+}
+proc centre {points} {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  return [list $x $y]
+}
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [um_to_dbu [expr {$x - [dbu_to_um [$master getWidth]] / 2}]] \
+    [um_to_dbu [expr {$y - [dbu_to_um [$master getHeight]] / 2}]]
+  $inst setPlacementStatus PLACED
+}
+# The far half of a driver's loads onto a copy of it
+proc clone_driver {driver loads index} {
+  set block [ord::get_db_block]
+  lassign [rect_um [$driver getBBox]] xl yl xh yh
+  set driver_x [expr {($xl + $xh) / 2}]
+  set driver_y [expr {($yl + $yh) / 2}]
+  set points [load_points $loads]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set near [lrange $points 0 [expr {$half - 1}]]
+  set far [lrange $points $half end]
+  set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+  if {abs([lindex [centre $near] $axis] - $driver_at) > abs([lindex [centre $far] $axis] - $driver_at)} {
+    lassign [list $near $far] far near
+  }
+  set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_clone_$index]
+  lassign [centre $far] x y
+  place_at $clone $x $y
+  set net [odb::dbNet_create $block clknet_clone_$index]
+  $net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $net
+  foreach point $far {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [llength $far]
+}
+# A buffer halfway along the wire to a single load
+proc halfway_buffer {driver iterm index} {
+  set block [ord::get_db_block]
+  lassign [rect_um [$driver getBBox]] xl yl xh yh
+  lassign [centre [load_points [list $iterm]]] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] \
+    clkbuf_half_$index]
+  place_at $buffer [expr {($x + ($xl + $xh) / 2) / 2}] [expr {($y + ($yl + $yh) / 2) / 2}]
+  set net [odb::dbNet_create $block clknet_half_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+}
+set clock_repairs 0
+set last_repair ""
+for {set round 0} {$round < 60} {incr round} {
+  lassign [worst_clock_net] slew inst loads
+  if {$slew eq "" || $slew <= $clock_slew_target} break
+  if {[list [$inst getName] $slew] eq $last_repair} {
+    puts [format "clock slew: %.1f ps behind %s unchanged by the last repair, left" $slew [$inst getName]]
+    break
+  }
+  set last_repair [list [$inst getName] $slew]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $clock_upsizes $master] && [dict get $clock_upsizes $master] ne $master} {
+    set stronger [dict get $clock_upsizes $master]
+    replace_cell [$inst getName] $stronger
+    puts [format "clock slew: %.1f ps behind %s, %s to %s" $slew [$inst getName] $master $stronger]
+  } elseif {[llength $loads] >= 2} {
+    set moved [clone_driver $inst $loads $round]
+    puts [format "clock slew: %.1f ps behind %s (%s), %d of %d loads to a copy" \
+      $slew [$inst getName] $master $moved [llength $loads]]
+  } else {
+    halfway_buffer $inst [lindex $loads 0] $round
+    puts [format "clock slew: %.1f ps behind %s (%s), one load, buffer halfway" $slew [$inst getName] $master]
+  }
+  incr clock_repairs
+  estimate_parasitics -placement
+}
+lassign [worst_clock_net] slew
+puts [format "clock slew: %d repairs, worst %.1f ps in the placement estimate (target %.1f)" \
+  $clock_repairs $slew $clock_slew_target]
 
 # PARTITION INSERTION DELAYS
 # Midway between the early and late clock-tree paths of each partition's clock
@@ -64,7 +203,10 @@ set delay_cell $::env(TOP_CLOCK_DELAY_BUFFER)
 set inserted 0
 proc add_delay {load_pin_name} {
   global delay_cell inserted
-  set pin [get_pins $load_pin_name]
+  set pin [sta::find_pin $load_pin_name]
+  if {$pin eq "NULL"} {
+    error "no pin $load_pin_name"
+  }
   set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [rect_um [$load getBBox]] xl yl xh yh
   incr inserted
@@ -103,9 +245,14 @@ foreach inst [$block getInsts] {
     dict set partitions [$inst getName] [insertion_delay [[$inst getMaster] getName]]
   }
 }
+# The partitions are balanced against the middle of the top's leaf groups,
+# which is where the mean of all flops should fall for the port registers on
+# either side to be within the skew limit. balance_offset is that middle less
+# the top registers' mean; it stays when the whole top tree is delayed.
+set balance_offset 0.0
 proc lateness {} {
-  global partitions
-  set mean [top_mean_arrival]
+  global partitions balance_offset
+  set mean [expr {[top_mean_arrival] + $balance_offset}]
   set found {}
   dict for {name delay} $partitions {
     dict set found $name [expr {[clock_arrival $name/clk] + $delay - $mean}]
@@ -125,6 +272,32 @@ set groups [leaf_groups]
 set spread [expr {[tcl::mathfunc::max {*}[dict values $groups]] - [tcl::mathfunc::min {*}[dict values $groups]]}]
 puts [format "balance: %d leaf groups of top registers, %.1f ps apart" [dict size $groups] $spread]
 
+# EARLY LEAF GROUPS
+# The port registers must be clocked within 30 ps of the mean flop arrival,
+# and in slice_final_03 groups came up to 41 ps early. A leaf group more than
+# TOP_CLOCK_GROUP_EARLY ps before the top registers' mean gets a delay buffer
+# in front of its leaf buffer, twice at most.
+set group_early $::env(TOP_CLOCK_GROUP_EARLY)
+set group_delays 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set mean [top_mean_arrival]
+  set added 0
+  dict for {driver arrival} [leaf_groups] {
+    if {$arrival < $mean - $group_early} {
+      add_delay $driver/A
+      incr added
+    }
+  }
+  incr group_delays $added
+  if {!$added} break
+}
+set groups [leaf_groups]
+set spread [expr {[tcl::mathfunc::max {*}[dict values $groups]] - [tcl::mathfunc::min {*}[dict values $groups]]}]
+puts [format "balance: %d delay buffers on early leaf groups, now %.1f ps apart" $group_delays $spread]
+
+set balance_offset [expr {([tcl::mathfunc::max {*}[dict values $groups]] +
+  [tcl::mathfunc::min {*}[dict values $groups]]) / 2 - [top_mean_arrival]}]
+puts [format "balance: partitions balanced %+.1f ps from the top registers' mean" $balance_offset]
 report_balance before
 for {set count 0} {$count < $most_buffers} {incr count} {
   if {[tcl::mathfunc::max {*}[dict values [lateness]]] <= $tolerance} break
