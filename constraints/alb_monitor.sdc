@@ -42,10 +42,12 @@ set_load 10 $probe_outputs
 # METRIC STREAM, REGISTER BUS, RESET AND SCAN
 # North edge, facing the top's registers in the band. The scan chains reach
 # the slice's west pins through the top.
-set band_inputs [get_ports {mtr_ready cfg_req_* rst_n scan_en scan_in*}]
-set band_outputs [get_ports {mtr_valid mtr_dest* mtr_beat* mtr_data* cfg_rsp_* scan_out*}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $band_inputs
-set_load 10 $band_outputs
+set band_inputs [get_ports {mtr_ready cfg_req_* rst_n scan_en}]
+set band_outputs [get_ports {mtr_valid mtr_dest* mtr_beat* mtr_data* cfg_rsp_*}]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $band_inputs $scan_inputs]
+set_load 10 [concat $band_outputs $scan_outputs]
 
 # CLOCK PORT
 # The flow writes the monitor's timing views with TIMING_VIEWS set, and then
@@ -63,11 +65,18 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 # the band wire and the skew between the top's tree and the monitor's mean
 # arrival come on top. 350 ps (42% of the period) covers that with room, and
 # leaves the monitor 458 ps less setup for its own side of each path.
+# The scan pins meet the slice's west scan pins, whose budget is 450 ps,
+# through about 75 um of top wire and two buffers (76 ps at SS at the slice's
+# global route). With the band's 350 ps the slice missed scan_out[27] by
+# 3.4 ps in slice_final_03, so the scan pins take 450 + 76 ps, rounded up to
+# 550 ps, and leave the monitor 258 ps.
 set south_budget 420
 set band_budget 350
+set scan_budget 550
 if {$mode eq "shift"} {
   set south_budget 4000
   set band_budget 4000
+  set scan_budget 4000
 }
 
 source /opt/signoff/sdc.tcl
@@ -82,3 +91,8 @@ set_input_delay {*}$outside -max $band_budget $band_inputs
 set_input_delay {*}$outside -min 0 $band_inputs
 set_output_delay {*}$outside -max $band_budget $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
+
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

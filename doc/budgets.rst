@@ -61,10 +61,15 @@ Monitor
      - the slice's probe and queue-depth pins
      - 420
      - 10
-   * - ``mtr_*``, ``cfg_*``, ``rst_n``, ``scan_*``
+   * - ``mtr_*``, ``cfg_*``, ``rst_n``, ``scan_en``
      - north
-     - registers of the top in the band, and the west scan pins
+     - registers of the top in the band
      - 350
+     - 10
+   * - ``scan_in*``, ``scan_out*``
+     - north, west end
+     - the slice's west scan pins, through 75 um of top wire
+     - 550 (350 at RTL freeze)
      - 10
 
 Derivation
@@ -78,6 +83,17 @@ the top's clock arrival and the partition's mean arrival come on top. We give
 the outside 350 ps (42% of the period), which leaves the partition 458 ps
 (833 - 350 - 25 ps of uncertainty) for its own input or output logic, where
 every band port is registered next to its pin.
+
+The monitor's scan pins started in the band group. They meet the slice's west
+scan pins (450 ps) through about 75 um of top wire and two buffers, which
+took 76 ps at SS at the slice's global route, so with 350 ps the monitor left
+the top too little: the slice missed ``scan_out[27]`` by 3.4 ps in
+slice_final_03, and by 20.5 ps at global route once the partitions were
+balanced to the middle of the top's registers. The monitor's own side was
+272 ps, from a chain's last flop with a fanout of four through the port
+buffer. The scan pins now take 450 + 76 ps, rounded up to 550 ps, which
+leaves the monitor 258 ps, and the monitor was rebuilt with it
+(monitor_final_04).
 
 Lane rebudget from flat timing
 ------------------------------

@@ -665,13 +665,16 @@ Changes after the freeze:
      - 327.726 x 220.320
      - slice_place_07
 
-The lanes sit in a row at the north edge, all in orientation R0, 10 um apart,
-each under its own ``dsc<n>_`` and ``path<n>_`` pins. The monitor is centred
-below them, at the south edge and 10 um under the lanes, with its ``prb_*``
+The lanes sit in a row at the north edge, all in orientation R0, at most
+10 um apart, each under its own ``dsc<n>_`` and ``path<n>_`` pins. The monitor
+is centred below them, at the south edge and up to 10 um under the lanes (the
+core is whole rows tall, so the band is 9.69 um), with its ``prb_*``
 and ``qd_*`` pins over the slice's. A strip of four rows (1.08 um) above the
 lanes and one of three rows (0.81 um) under the monitor hold one buffer for
 every slice port that meets a partition pin, so every port that switches has
-a buffer; each strip also carries its own pair of M6 straps. The top's logic fills the 10 um
+a buffer; each strip also carries its own pair of M6 straps, and over the
+lanes' north pins, where the top has no M5 straps, via stacks between the pins
+join the north strip's rails to those straps. The top's logic fills the 10 um
 band and the areas west and east of the monitor: the configuration decoder
 west, by the ``cfg_*`` pins, and the distribution stages in the band under
 each lane's south pins.

@@ -110,4 +110,14 @@ lane-check-selftest: lane-place
 	    || { echo "check_floorplan missed: $$item"; exit 1; }; \
 	done
 
+# The slice's floorplan check on a copy with one lane gap over 10 um must fail
+.PHONY: slice-check-selftest
+slice-check-selftest: slice-place
+	$(FLOW_ORFS) alb_slice run RUN_SCRIPT=$(FLOW_ROOT)/lib/spoil_slice.tcl RUN_LOG_NAME_STEM=spoil
+	! $(FLOW_ORFS) alb_slice run RUN_SCRIPT=$(abspath $(FLOW_ROOT)/../scripts/check_floorplan.tcl) \
+	  RUN_LOG_NAME_STEM=check_spoiled CHECK_ODB=3_place_spoiled.odb
+	grep -q "^FAIL  channels .*um between lanes" \
+	  $(FLOW_ROOT)/../build/flow/alb_slice/logs/asap7/alb_slice/base/check_spoiled.log \
+	  || { echo "check_floorplan missed the lane gap"; exit 1; }
+
 include $(FLOW_ROOT)/alb_slice/slice.mk

@@ -50,9 +50,18 @@ output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Scan pins, which meet the slice's west scan pins through the top
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # North edge, facing the top's registers in the band
 [[timing.port]]
-name = ["mtr_*", "cfg_*", "rst_n", "scan_*", "clk"]
+name = ["mtr_*", "cfg_*", "rst_n", "scan_en", "clk"]
 modes = ["func"]
 input_ns = [0.0, 0.350]
 output_ns = [0.0, 0.350]

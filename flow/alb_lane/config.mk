@@ -19,3 +19,4 @@ export SCAN_CHAIN_BITS = 0 1 2 3 4 5
 # The clock port drives one buffer next to its pin (flow/lib/cts_done.tcl)
 export CLOCK_PORT_NAME = clk
 export CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_PORT_STEP = 40

@@ -65,12 +65,24 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
-# CLOCK PORT BUFFER
-# Where CLOCK_PORT_BUFFER names a cell, the clock port drives one buffer of
-# that cell next to its pin, and the buffer drives what the port drove. The
-# outside driver then sees a few microns of wire and one input, instead of the
-# wire to the tree's root buffers, whose input slew at SS was 73.5 ps against
-# the 60 ps limit (lane_final_02).
+# CLOCK PORT BUFFERS
+# Where CLOCK_PORT_BUFFER names a cell, the clock port drives a buffer of that
+# cell next to its pin, and a chain of them at most CLOCK_PORT_STEP um apart
+# carries the clock to the tree's root buffers. The root buffers' input saw
+# 73.5 ps of slew at SS against 60 when the port drove them over 100 um of
+# wire (lane_final_02), and 67.1 ps behind one buffer at the pin
+# (lane_final_03).
+proc snap_to_rows {inst x y} {
+  lassign [core_um] cxl cyl cxh cyh
+  set master [$inst getMaster]
+  set width [dbu_to_um [$master getWidth]]
+  set height [dbu_to_um [$master getHeight]]
+  set x [expr {min(max($x - $width / 2, $cxl), $cxh - $width)}]
+  set y [expr {min(max($y - $height / 2, $cyl), $cyh - $height)}]
+  $inst setLocation [um_to_dbu [expr {$cxl + floor(($x - $cxl) / 0.054) * 0.054}]] \
+    [um_to_dbu [expr {$cyl + floor(($y - $cyl) / $height) * $height}]]
+  $inst setPlacementStatus PLACED
+}
 if {[info exists ::env(CLOCK_PORT_BUFFER)] && $::env(CLOCK_PORT_BUFFER) ne ""} {
   set port [$block findBTerm $::env(CLOCK_PORT_NAME)]
   set port_net [$port getNet]
@@ -80,23 +92,37 @@ if {[info exists ::env(CLOCK_PORT_BUFFER)] && $::env(CLOCK_PORT_BUFFER) ne ""} {
   }
   set loads [$port_net getITerms]
   lassign [rect_um [$port getBBox]] pxl pyl pxh pyh
-  lassign [core_um] cxl cyl cxh cyh
-  lassign [master_size_um $::env(CLOCK_PORT_BUFFER)] bw bh
-  set x [expr {min(max(($pxl + $pxh) / 2 - $bw / 2, $cxl), $cxh - $bw)}]
-  set y [expr {min(max(($pyl + $pyh) / 2, $cyl), $cyh - $bh)}]
-  set buffer [odb::dbInst_create $block $master clkbuf_port]
-  $buffer setLocation [um_to_dbu [expr {$cxl + floor(($x - $cxl) / 0.054) * 0.054}]] \
-    [um_to_dbu [expr {$cyl + floor(($y - $cyl) / $bh) * $bh}]]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_port]
-  $net setSigType CLOCK
+  set pin_x [expr {($pxl + $pxh) / 2}]
+  set pin_y [expr {($pyl + $pyh) / 2}]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [rect_um [[$iterm getInst] getBBox]] xl yl xh yh
+    lappend xs [expr {($xl + $xh) / 2}]
+    lappend ys [expr {($yl + $yh) / 2}]
+  }
+  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set distance [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+  set steps [expr {max(1, int(ceil($distance / $::env(CLOCK_PORT_STEP))))}]
+
+  set net $port_net
+  for {set step 0} {$step < $steps} {incr step} {
+    set name [expr {$step == 0 ? "clkbuf_port" : "clkbuf_port_$step"}]
+    set buffer [odb::dbInst_create $block $master $name]
+    snap_to_rows $buffer [expr {$pin_x + ($load_x - $pin_x) * $step / $steps}] \
+      [expr {$pin_y + ($load_y - $pin_y) * $step / $steps}]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  puts "cts: clock port [$port getName] drives clkbuf_port ([$master getName]), which drives [llength $loads] loads"
+  puts [format "cts: clock port %s drives %d %s over %.1f um to %d loads" [$port getName] $steps \
+    [$master getName] $distance [llength $loads]]
   global_connect
 }
 

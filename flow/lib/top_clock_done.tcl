@@ -18,10 +18,12 @@ estimate_parasitics -placement
 # placement estimate (which read about 10% under the extracted slew), the
 # worst net's driver is made stronger. Once it is the strongest, its loads are
 # split into two halves along the net's longer side and the far half moves to
-# a copy of the driver at that half's centre, fed from the driver's input, so
-# that no branch gets a level more than its neighbours; a single load behind a
-# long wire gets a buffer halfway instead. The balance below then works on the
-# repaired tree.
+# a copy of the driver placed beside it and fed from the driver's input, so
+# that no branch gets a level more than its neighbours and the net above gets
+# no longer; a single load behind a long wire gets a buffer halfway instead.
+# (A copy placed at its half's centre lengthened the net above, and the
+# repairs climbed the tree up to the trunk.) The balance below then works on
+# the repaired tree.
 set clock_slew_target $::env(TOP_CLOCK_SLEW_TARGET)
 set clock_upsizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
@@ -91,8 +93,7 @@ proc clone_driver {driver loads index} {
     lassign [list $near $far] far near
   }
   set clone [odb::dbInst_create $block [$driver getMaster] clkbuf_clone_$index]
-  lassign [centre $far] x y
-  place_at $clone $x $y
+  place_at $clone $driver_x $driver_y
   set net [odb::dbNet_create $block clknet_clone_$index]
   $net setSigType CLOCK
   [$clone findITerm A] connect [[$driver findITerm A] getNet]
@@ -121,7 +122,7 @@ proc halfway_buffer {driver iterm index} {
 }
 set clock_repairs 0
 set last_repair ""
-for {set round 0} {$round < 60} {incr round} {
+for {set round 0} {$round < 80} {incr round} {
   lassign [worst_clock_net] slew inst loads
   if {$slew eq "" || $slew <= $clock_slew_target} break
   if {[list [$inst getName] $slew] eq $last_repair} {
