@@ -42,3 +42,7 @@ export SCAN_CHAIN_LIMIT = 800
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
+
+# FINAL VT SWAP
+# Setup slack wanted on extracted parasitics in the functional mode, in ps
+export VT_ECO_MARGIN = 10

@@ -48,6 +48,7 @@ $(1)-eco: $(1)-route
 	$(FLOW_STAGE) $(2) eco
 $(1)-final: $(1)-eco
 	$(FLOW_STAGE) $(2) final
+	$(FLOW_STAGE) $(2) vt
 	$(FLOW_STAGE) $(2) gds
 	$(FLOW_STAGE) $(2) final_report
 	python3 $(FLOW_ROOT)/summarize.py $(2) $(FLOW_RUNS) final

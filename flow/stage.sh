@@ -4,7 +4,7 @@ set -euo pipefail
 # The whole script is read before it runs, so that an edit cannot hit a run.
 main() {
 
-  usage="usage: stage.sh LEVEL synth|floorplan|gp|place|report|cts|grt|grt_report|route|eco|final|gds|final_report"
+  usage="usage: stage.sh LEVEL synth|floorplan|gp|place|report|cts|grt|grt_report|route|eco|final|vt|gds|final_report"
   level=${1:?$usage}
   stage=${2:?$usage}
   flow_dir=$(cd "$(dirname "$0")" && pwd)
@@ -116,8 +116,15 @@ main() {
       targets="do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report"
       result=$results/6_final.odb
       ;;
-    gds)
+    vt)
       previous=final
+      variables="LEVEL_SDC VT_ECO_MARGIN"
+      files="$flow_dir/lib/eco_vt.tcl $flow_dir/lib/common.tcl"
+      targets="run RUN_SCRIPT=$flow_dir/lib/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt"
+      result=$results/6_final.odb
+      ;;
+    gds)
+      previous=vt
       variables="GDS_FILES GDS_ALLOW_EMPTY"
       files=""
       targets="do-gds"

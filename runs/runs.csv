@@ -37,3 +37,10 @@ lane_final_01,alb_lane,final (GDS; flow mode with scan_en timed at 833 ps; func 
 slice_place_07,alb_slice,place (final partition views; dense top mesh),0.7,0.0,-10.3,0,,55854
 slice_final_02,alb_slice,final (pre-ECO lane views; trial sign-off: hold -3.1 ps at lane inputs; IR 2.68%),14.2,0.0,1.7,0,0,55997
 lane_final_02,alb_lane,final (ECO on global-route estimates with margins),23.3,0.0,8.7,0,0,6736
+lane_grt_05,alb_lane,global route (band outputs at 415 ps; clock port buffer),-1.5,-6.2,14.5,0,,6740
+lane_final_03,alb_lane,final (SIGNOFF PASS; root-buffer input slew 67.1 ps; superseded),6.3,0.0,11.7,0,0,6740
+monitor_final_rebuild,alb_monitor,final (rebuilt on the current scripts; same figures as monitor_final_03),2.1,0.0,13.2,0,0,6490
+lane_grt_06,alb_lane,global route (clock port buffers every 40 um),-3.1,-7.7,15.0,0,,6738
+monitor_grt_05,alb_monitor,global route (scan pins at 550 ps),-5.8,-23.4,15.0,0,,6506
+monitor_final_04,alb_monitor,final (scan pins at 550 ps; sign-off: SE slew 336.6 ps at FF),7.1,0.0,10.7,0,0,6506
+lane_final_04,alb_lane,final (flow mode; func at extracted -0.9 ps before the VT swap and +16.4 after),-7.3,-35.8,8.0,0,0,6738

@@ -67,17 +67,38 @@ nothing, and stronger buffers in the list made the builder form larger
 clusters.
 
 Distance 25 was kept, and the hook after the tree (flow/lib/top_clock_done.tcl)
-now repairs the tree net by net. A first version split a net's loads behind
-two new buffers; it met the slew target but put a level more on those
-branches, and the decoder's input registers came 35 ps after the top
-registers' mean. The kept version upsizes the worst net's driver up to BUFx24,
-then moves the far half of its loads to a copy of the driver fed from the same
-net, and puts a buffer halfway only on a wire to a single load. Leaf groups
-more than 18 ps before the top registers' mean then get a delay buffer, and
-the partitions are balanced to the middle of the top's leaf groups.
+now repairs the tree net by net. Three versions of that repair were tried:
 
-With the committed flow at the tree stage: 51 repairs, worst clock slew
-49.8 ps in the estimate and none over 50 ps, leaf groups 33.7 ps apart, top
-port registers from -16.7 to +21.9 ps around their mean, setup +1.8 ps and
-hold +16.5 ps after the stage's repair; at global route +4.7 ps and no
-overflow. The extracted figures are in the slice's final run record.
+.. list-table::
+   :header-rows: 1
+
+   * - Repair of a net over the target
+     - Repairs
+     - Worst slew (ps)
+     - Leaf groups apart (ps)
+     - Result
+   * - loads split behind two new buffers
+     - 27
+     - 44.7
+     - 61.2
+     - a level more on split branches; decoder inputs 35 ps late
+   * - far half to a copy of the driver at its centre
+     - 51
+     - 49.8
+     - 33.7
+     - good on the earlier lane views; on lane_final_03's views the copies
+       lengthened the nets above and the repairs climbed to the trunk (60
+       repairs, 150 ps apart)
+   * - far half to a copy beside the driver
+     - 25
+     - 53.6
+     - 40.6
+     - kept
+
+In every version the driver is first upsized up to BUFx24, and a single load
+behind a long wire gets a buffer halfway. Leaf groups more than 18 ps before
+the top registers' mean then get a delay buffer, and the partitions are
+balanced to the middle of the top's leaf groups. With the kept version at the
+tree stage the worst clock slew is 53.6 ps in the estimate (one net whose
+halfway buffer did not help). The extracted figures are in the slice's final
+run record.
