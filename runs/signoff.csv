@@ -2,45 +2,45 @@ name,figure,value
 alb_lane,bench_dead_path_us,7.277
 alb_lane,bench_decision_rate_gps,4.7638
 alb_lane,bench_latency_cycles,7
-alb_lane,cell_area_um2,4056.74
+alb_lane,cell_area_um2,4057.69
 alb_lane,core_area_um2,10910.2
 alb_lane,die_area_um2,11043.3
 alb_lane,excepted_endpoints,0
 alb_lane,exceptions,1
-alb_lane,hold_slack_ns,0.010086
+alb_lane,hold_slack_ns,0.008029
 alb_lane,period_ns,0.833
-alb_lane,power_mw,37.7098
-alb_lane,setup_slack_ns,0.027955
+alb_lane,power_mw,37.7357
+alb_lane,setup_slack_ns,0.016411
 alb_lane,synth_cells,27142
 alb_lane,timed_endpoints,20545
-alb_lane,wire_length_um,170273
+alb_lane,wire_length_um,170666
 alb_monitor,bench_dead_path_us,7.277
 alb_monitor,bench_decision_rate_gps,4.7638
 alb_monitor,bench_latency_cycles,7
-alb_monitor,cell_area_um2,3681.33
+alb_monitor,cell_area_um2,3696.86
 alb_monitor,core_area_um2,10704.1
 alb_monitor,die_area_um2,10860.9
 alb_monitor,excepted_endpoints,0
 alb_monitor,exceptions,1
-alb_monitor,hold_slack_ns,0.013234
+alb_monitor,hold_slack_ns,0.011269
 alb_monitor,period_ns,0.833
-alb_monitor,power_mw,27.9976
-alb_monitor,setup_slack_ns,0.002115
+alb_monitor,power_mw,28.126
+alb_monitor,setup_slack_ns,0.010021
 alb_monitor,synth_cells,26130
 alb_monitor,timed_endpoints,18963
-alb_monitor,wire_length_um,143917
+alb_monitor,wire_length_um,143275
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7
-alb_slice,cell_area_um2,1064.08
+alb_slice,cell_area_um2,1114.79
 alb_slice,core_area_um2,72204.6
 alb_slice,die_area_um2,72511
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,1
-alb_slice,hold_slack_ns,0.009681
+alb_slice,hold_slack_ns,0.008373
 alb_slice,period_ns,0.833
-alb_slice,power_mw,154.028
-alb_slice,setup_slack_ns,-0.003363
-alb_slice,synth_cells,4499
-alb_slice,timed_endpoints,8692
-alb_slice,wire_length_um,66170.2
+alb_slice,power_mw,182.728
+alb_slice,setup_slack_ns,0.012834
+alb_slice,synth_cells,4631
+alb_slice,timed_endpoints,9012
+alb_slice,wire_length_um,69392.4

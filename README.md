@@ -10,40 +10,48 @@ the configuration packets, the register bus and the metric broadcast. The
 specification is doc/spec.rst and the ports and registers are in
 doc/interface.rst.
 
-![Slice after routing (run slice_final_03)](runs/slice_final.png)
+![Slice after routing (run slice_final_04)](runs/slice_final.png)
 
-The lane and the monitor are signed off: each passed a complete `signoff run`
-(SIGNOFF PASS) on its routed GDS, at commit 038b460. The slice is routed to
-GDS on their final views (run slice_final_03) and is not signed off: its
-sign-off run misses one output path by 3.4 ps and the top's IR share, and
-three of the project's own checks fail at the top (clock slew and port skew,
-channel width). Flat timing across all levels passes.
+The lane is signed off: its complete `signoff run` passes (SIGNOFF PASS) on
+its routed GDS (lane_final_04), with every own check passing. The monitor's
+run (monitor_final_04) passes every check but one, the slew limit at FF on 21
+scan-enable pins of one routed net. The slice is routed to GDS on both views
+(slice_final_04). Its sign-off run meets setup, hold, IR drop, DRC and LVS,
+and fails only on the monitor's level, on figures recorded from the previous
+layout and on two pending rows that no longer fail. The slice's own clock check still fails on three drawn
+clock pins and on the monitor's port registers, which come 46 ps early, and
+flat timing misses 11.7 ps on the monitor's scan inputs for the same reason.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the committed layouts (runs/signoff.csv)
-unless a run is named.
+Figures come from the sign-off runs of the committed layouts (runs/signoff.csv:
+lane_final_04, monitor_final_04, slice_final_04) unless a run is named.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Decisions per ns, four lanes | 4.76 or more | 4.7638 | bench, workload |
 | Descriptor to path | 8 cycles or less | 7 | bench, every run |
 | Dead path after the probe timeout | 8.0 us or less | 7.277 us | bench, dead_line |
-| Mutants caught, all / control | 85% / 70% | lane 30/30, 18/20; monitor 26/30, 16/20; slice 27/30, 18/20 | signoff mutants |
+| Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 86.7%, 80%; slice 90%, 90% | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | every level passes | signoff coverage |
-| Setup at SS, 833 ps | 0 ps | lane +28.0 ps, monitor +2.1 ps, slice -3.4 ps on one output (flat timing +2.1 ps) | lane_final_02, monitor_final_03, slice_final_03 |
-| Hold at FF | 0 ps | lane +10.1 ps, monitor +13.2 ps, slice +9.7 ps | same |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.26%, monitor 0.22%, top 3.21% (fails, north strip) | same |
-| Power (SRAMs at 4 and 5 mW) | none | lane 37.7 mW, monitor 28.0 mW, slice 154.0 mW | same |
-| Clock slew, every pin, every corner | 60 ps (own check) | lane 73.5 ps at SS on its root buffer's input (fails), 55.8 at TT; monitor 59.0 at SS; slice 127.5 ps at SS, port skew -41 ps against 30 (fails) | scripts/clock_tree_check.tcl |
-| SLVT share | 25% of cells | lane 16.4%, monitor 10.6%, top 2.6% | check_floorplan |
-| Scan chains | 800 flops or less | lane 6 x 627, monitor 6 x 605, top 4 x 340 | check_floorplan, scan_shift |
-| Channels | 10 um or less | lane 2, monitor 1, slice 7, one at 10.037 um (fails), none over | channel_check |
+| Setup at SS, 833 ps | 0 ps | lane +16.4 ps, monitor +10.0 ps, slice +12.8 ps | signoff slack |
+| Hold at FF | 0 ps | lane +8.0 ps, monitor +11.3 ps, slice +8.4 ps | signoff slack |
+| Slew at FF | 320 ps (Liberty) | monitor 336.6 ps on 21 scan-enable pins (fails); lane and slice pass | signoff electrical |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.26%, monitor 0.23%, slice 1.18% | signoff ir |
+| Power (SRAMs at 4 and 5 mW) | none | lane 37.7 mW, monitor 28.1 mW, slice 182.7 mW | signoff power |
+| Clock slew, every pin, every corner | 60 ps (own check) | lane 57.7 ps, monitor 53.6 ps; slice 77.5 ps at SS on three drawn-tree pins (fails) | scripts/clock_tree_check.tcl |
+| Port-register skew | 30 ps (own check) | lane -27.2 ps, monitor +9.3 ps; slice -46.1 ps at the monitor's port registers (fails) | scripts/clock_tree_check.tcl |
+| SLVT share | 25% of cells | lane 16.4%, monitor 13.0%, top 4.1% | check_floorplan |
+| Scan chains | 800 flops or less | lane 6 x 627, monitor 6 x 605, top 4 x 356 | check_floorplan, scan_shift |
+| Channels | 10 um or less | lanes 9.941 and 9.989 um apart, band 9.686 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 56.1% | check_floorplan |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
-assumed 50 um bump array (doc/spec.rst, Clock, power and test).
+assumed 50 um bump array (doc/spec.rst, Clock, power and test). The slice's
+power rose from 154.0 mW (slice_final_03) to 182.7 mW; the larger clock
+drivers of the top's tree and the lanes' clock-pin buffers are in that
+difference, which has not been broken down.
 
 RATE_WIDTH is 12, the bottom of the accepted range, and the lane is 28% over
 its planned cell count; the monitor is 37% over and the top's own logic well
@@ -57,33 +65,41 @@ the freeze, each with its reason: the lane's estimator cycle lost its
 shifters (runs/lane_grt_02.rst, proven equal to the earlier RTL in
 runs/rates_equiv_01.rst), and the monitor's stream stopped moving its
 round-robin position on urgent rows (review finding 16, from the random run
-at seeds 3, 6 and 10).
+at seeds 3, 6 and 10). One change came after it: the register-bus link keeps
+its two request-data stages, which synthesis had merged across the five links
+(doc/spec.rst, RTL freeze).
+
+The port budgets of both partitions are in doc/budgets.rst. The lane was
+rebudgeted once from flat timing (band outputs 350 to 415 ps) and rebuilt
+with it, and its constraints are frozen. The monitor's scan pins moved from
+the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 
 ## What is open
 
 Every miss of the sign-off command stands in signoff/pending with its figure.
 Beyond those:
 
-- The slice (runs/slice_final_03.rst): the output path to `scan_out[27]`
-  (-3.4 ps on the monitor's view), the north strip's supply (IR 3.21%
-  against the top's 2.0%), the drawn clock trunk's slew (up to 127.5 ps at
-  SS against the own check's 60 ps) and port-register skew (-41 ps against
-  30), and the gap between u_lane1 and u_lane2 (10.037 um against 10 um).
-  Each needs the slice rebuilt; none was rebuilt after this run.
-- The lane's clock-tree check fails at SS on two pins ahead of its tree
-  (73.5 ps at the root buffer's input against 60 ps), which depend on the
-  clock port's assumed driver; sign-off's clock checks pass.
-- The lane's rebudget from flat timing is computed (doc/budgets.rst: band
-  outputs 350 to 415 ps, the rest unchanged) but not yet applied to its
-  SDC, so the lane constraints are not frozen.
-- Synthesis merged the equal request-data registers of the five register-bus
-  links into one in the monitor's link, so every lane's `cfg_req_data` is
-  driven from there, against the two register stages a link that the
-  specification gives; timing is met, and the RTL has not been changed.
+- The monitor's scan-enable net in bank 0 must be split by an ECO on its
+  routed database (runs/monitor_final_04.rst). That changes its GDS, so the
+  slice must then be built and signed off again; until then the slice's
+  level check fails on the monitor.
+- The slice's own clock check (runs/slice_final_04.rst): the drawn side
+  buffers `clk_west` and `clk_east` and one clock gate see up to 77.5 ps at
+  SS against 60, where the placement estimate read under 50 ps, and the
+  monitor's port registers come up to 46 ps before the mean flop arrival
+  against 30 ps. The balance uses each partition's insertion delay from its
+  Liberty view, which puts the lanes' mean flop arrival later than the view
+  suggests. The same early monitor clock fails flat timing in the functional
+  mode at SS by 11.7 ps, from the slice's `scan_in` pins into the monitor's
+  first scan flops; every path through a lane meets it (+16.4 ps).
+- The slice's complete sign-off run of slice_final_04 also failed record (its
+  figures were recorded from slice_final_03) and two pending rows that no
+  longer fail; runs/signoff.csv and signoff/pending are updated, and a run of
+  those checks alone is in the run record. The complete run was not repeated.
 - The ECO stage repairs on the global route's estimate with margins (20% on
   slew, 25 ps on setup), because the resizer cannot update extracted
-  parasitics; the flow's layer RC has not been fitted to the extraction
-  rules, which read 22 ps worse on the lane.
+  parasitics; the final VT swap works on the extraction but only swaps
+  threshold, so a slew miss in a routed wire (the monitor's) stays.
 - A second sweep change dropped in one bank within one pass is not protected
   by the retry, so the dead-path bound holds only for the first drop.
 - The bench's model accepts either outcome of a scrub while a GAP_TIMEOUT
@@ -96,6 +112,8 @@ Beyond those:
 - The slice's IR figure depends on an assumed bump array (50 um pitch,
   16 um pads, origin half a pitch from the die corner); the chip's real bump
   map must replace it.
+- `make signoff` was not run from a clean checkout; it rebuilds every level
+  and takes about four hours.
 
 ## Layout
 
@@ -105,8 +123,9 @@ Beyond those:
   seeds as an extra bench at the slice) and the four-state check.
 - constraints/: one SDC per level; signoff's mode is taken from SIGNOFF_MODE.
 - flow/: the flow library on OpenROAD-flow-scripts, driven by make
-  (flow/flow.mk: LEVEL-synth, -floorplan, -place, -cts, -grt, -route, -final,
-  -eco, -views, -signoff, -check). `make signoff` builds every level from
+  (flow/flow.mk: LEVEL-synth, -floorplan, -place, -cts, -grt, -route, -eco,
+  -final, -views, -signoff, -check; -final includes the VT swap on the
+  extracted database). `make signoff` builds every level from
   its RTL to GDS and runs the sign-off command, the project's own checks and
   flat timing on each.
 - signoff/, designs/: the sign-off configurations, their locked limits and
