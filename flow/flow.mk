@@ -4,12 +4,20 @@
 FLOW_ROOT   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_CORES ?= 6
 export FLOW_CORES
+# Each level's stages run on a thread count of their own, since the placer and
+# router give the same result again only at the same count: the recorded
+# layouts came from these counts.
+lane_CORES    ?= 8
+monitor_CORES ?= 6
+slice_CORES   ?= 8
 
 FLOW_STAGE = $(FLOW_ROOT)/stage.sh
 FLOW_ORFS  = $(FLOW_ROOT)/orfs.sh
 FLOW_RUNS  = $(FLOW_ROOT)/../runs
 
 FLOW_SIGNOFF_JOBS ?= 4
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run (never in CI)
+SIGNOFF_ARGS ?=
 
 # STAGES OF A LEVEL
 # LEVEL-place, -grt and -final also write their figures and pictures to runs/.
@@ -21,40 +29,40 @@ define FLOW_LEVEL
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-check $(1)-abstract
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-signoff
 $(1)-synth: $(3)
-	$(FLOW_STAGE) $(2) synth
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) synth
 $(1)-floorplan: $(1)-synth
-	$(FLOW_STAGE) $(2) floorplan
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) floorplan
 $(1)-place: $(1)-floorplan
-	$(FLOW_STAGE) $(2) place
-	$(FLOW_STAGE) $(2) report
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) place
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) report
 	python3 $(FLOW_ROOT)/summarize.py $(2) $(FLOW_RUNS)
 $(1)-check: $(1)-place
-	$(FLOW_ORFS) $(2) run RUN_SCRIPT=$(abspath $(FLOW_ROOT)/../scripts/check_floorplan.tcl) \
+	FLOW_CORES=$($(1)_CORES) $(FLOW_ORFS) $(2) run RUN_SCRIPT=$(abspath $(FLOW_ROOT)/../scripts/check_floorplan.tcl) \
 	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=3_place.odb
 $(1)-abstract: $(1)-place
 	for corner in slow typical fast; do \
-	  $(FLOW_ORFS) $(2) run RUN_SCRIPT=$(FLOW_ROOT)/lib/views.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	  FLOW_CORES=$($(1)_CORES) $(FLOW_ORFS) $(2) run RUN_SCRIPT=$(FLOW_ROOT)/lib/views.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
 	    TIMING_VIEWS=1 VIEW_SOURCE=3_place.odb VIEW_CORNER=$$$$corner VIEW_DIR=abstract || exit 1; \
 	done
 $(1)-cts: $(1)-place
-	$(FLOW_STAGE) $(2) cts
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) cts
 $(1)-grt: $(1)-cts
-	$(FLOW_STAGE) $(2) grt
-	$(FLOW_STAGE) $(2) grt_report
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) grt
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) grt_report
 	python3 $(FLOW_ROOT)/summarize.py $(2) $(FLOW_RUNS) grt
 $(1)-route: $(1)-grt
-	$(FLOW_STAGE) $(2) route
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) route
 $(1)-eco: $(1)-route
-	$(FLOW_STAGE) $(2) eco
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) eco
 $(1)-final: $(1)-eco
-	$(FLOW_STAGE) $(2) final
-	$(FLOW_STAGE) $(2) vt
-	$(FLOW_STAGE) $(2) gds
-	$(FLOW_STAGE) $(2) final_report
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) final
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) vt
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) gds
+	FLOW_CORES=$($(1)_CORES) $(FLOW_STAGE) $(2) final_report
 	python3 $(FLOW_ROOT)/summarize.py $(2) $(FLOW_RUNS) final
 $(1)-views: $(1)-final
 	for corner in slow typical fast; do \
-	  $(FLOW_ORFS) $(2) run RUN_SCRIPT=$(FLOW_ROOT)/lib/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
+	  FLOW_CORES=$($(1)_CORES) $(FLOW_ORFS) $(2) run RUN_SCRIPT=$(FLOW_ROOT)/lib/views.tcl RUN_LOG_NAME_STEM=views_$$$$corner \
 	    TIMING_VIEWS=1 VIEW_SOURCE=6_final.odb VIEW_CORNER=$$$$corner VIEW_DIR=views || exit 1; \
 	done
 	cp $(FLOW_BUILD)/$(2)/results/asap7/$(2)/base/6_final.gds $(FLOW_BUILD)/$(2)/views/$(2).gds
@@ -66,8 +74,8 @@ $(1)-signoff: $(1)-final
 	python3 $(abspath $(FLOW_ROOT)/../scripts/macro_power_views.py) --out $(abspath $(FLOW_ROOT)/../build/support/macro_views) \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram7_64x256.lib fakeram_256x64.lib)
 	status=0; \
-	signoff run signoff/$(2).toml -j $(FLOW_SIGNOFF_JOBS) --out build/signoff/$(2) || status=1; \
-	$(FLOW_ORFS) $(2) run RUN_SCRIPT=$(abspath $(FLOW_ROOT)/../scripts/check_floorplan.tcl) \
+	signoff run signoff/$(2).toml -j $(FLOW_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(2) || status=1; \
+	FLOW_CORES=$($(1)_CORES) $(FLOW_ORFS) $(2) run RUN_SCRIPT=$(abspath $(FLOW_ROOT)/../scripts/check_floorplan.tcl) \
 	  RUN_LOG_NAME_STEM=check_floorplan_final CHECK_ODB=6_final.odb || status=1; \
 	CHECK_ODB=$(FLOW_BUILD)/$(2)/results/asap7/$(2)/base/6_final.odb \
 	  openroad -no_init -exit $(abspath $(FLOW_ROOT)/../scripts/channel_check.tcl) || status=1; \

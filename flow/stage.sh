@@ -78,7 +78,8 @@ main() {
         SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUF_CELL CLOCK_PORT_NAME CLOCK_PORT_BUFFER CLOCK_PORT_STEP"
       # The top's own tree settings, hashed only where they exist
       if [ "$level" = alb_slice ]; then
-        variables="$variables TOP_CLOCK_BUFFER TOP_CLOCK_DELAY_BUFFER TOP_CTS_ARGS TOP_CLOCK_SLEW_TARGET TOP_CLOCK_GROUP_EARLY"
+        variables="$variables TOP_CLOCK_BUFFER TOP_CLOCK_DELAY_BUFFER TOP_CTS_ARGS TOP_CLOCK_SLEW_TARGET TOP_CLOCK_GROUP_EARLY
+          PARTITION_CLOCK_FILES"
       fi
       files="$flow_dir/lib/common.tcl $flow_dir/lib/clock_tree.tcl"
       targets="do-cts"
@@ -103,7 +104,7 @@ main() {
       ;;
     eco)
       previous=route
-      variables="SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS OR_SEED"
+      variables="SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS OR_SEED ECO_SPLIT_MARGIN ECO_SPLIT_MIN_LOADS ECO_SPLIT_BUFFER"
       files="$flow_dir/lib/eco_timing.tcl $flow_dir/lib/eco_extract.tcl"
       targets="run RUN_SCRIPT=$flow_dir/lib/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco"
       result=$results/5_route.odb

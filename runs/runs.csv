@@ -44,3 +44,4 @@ lane_grt_06,alb_lane,global route (clock port buffers every 40 um),-3.1,-7.7,15.
 monitor_grt_05,alb_monitor,global route (scan pins at 550 ps),-5.8,-23.4,15.0,0,,6506
 monitor_final_04,alb_monitor,final (scan pins at 550 ps; sign-off: SE slew 336.6 ps at FF),7.1,0.0,10.7,0,0,6506
 lane_final_04,alb_lane,final (flow mode; func at extracted -0.9 ps before the VT swap and +16.4 after),-7.3,-35.8,8.0,0,0,6738
+monitor_final_05,alb_monitor,final (nets near their slew limit on extracted parasitics split by the ECO),9.9,0.0,10.6,0,0,6506

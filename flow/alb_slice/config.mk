@@ -14,6 +14,8 @@ export ABSTRACT_DIR = $(REPO_DIR)/build/flow
 view_files = $(foreach p,$(PARTITIONS),$(ABSTRACT_DIR)/$(p)/$(PARTITION_VIEWS)/$(p)$(1))
 export ADDITIONAL_LEFS = $(call view_files,.lef)
 export ADDITIONAL_LIBS = $(call view_files,_slow.lib)
+# Each partition's mean flop clock arrival, which the top's tree balances on
+PARTITION_CLOCK_FILES = $(call view_files,_slow.clock)
 ifneq ($(wildcard $(call view_files,_fast.lib)),)
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -95,10 +97,13 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # 79, 75 and 75 ps in the placement estimate, and 25 left the fewest pins over
 # 60 ps. Stronger buffers in the list made the builder form larger clusters
 # (128 ps). The hook then repairs every clock net to TOP_CLOCK_SLEW_TARGET ps
-# in the placement estimate.
+# in the placement estimate. At 50 ps there, slice_final_04's extracted slew
+# reached 77.5 ps at SS on the 84 um wire from a hub to its side buffer (1.57
+# times the estimate); 35 ps in the estimate allows for that ratio under the
+# 60 ps limit.
 export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 25 \
   -buf_list {$(CTS_BUF_LIST)}
-export TOP_CLOCK_SLEW_TARGET = 50
+export TOP_CLOCK_SLEW_TARGET = 35
 # Leaf groups of top registers more than this many ps before their mean get a
 # delay buffer (flow/lib/top_clock_done.tcl)
 export TOP_CLOCK_GROUP_EARLY = 18

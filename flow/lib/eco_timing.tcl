@@ -20,13 +20,53 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 puts "eco: $slew_before pins over their slew limit"
 
+# SIGNAL NETS NEAR THE SLEW LIMIT ON EXTRACTED PARASITICS
+# The repair further down works on global-route estimates. On monitor_final_04
+# it left a 93-pin scan-enable net whose routed wire gave 336.6 ps of slew at
+# FF against the 320 ps limit, where the estimate had read it as met. Here,
+# every signal net with a pin within ECO_SPLIT_MARGIN percent of its limit on
+# the extracted parasitics, and with at least ECO_SPLIT_MIN_LOADS loads, has
+# its loads divided in two at the median of the longer side of their bounding
+# box, and each half gets a buffer of its own at its centre. Nets with fewer
+# loads are left to the repair, which resizes their drivers.
+set split_margin [expr {$::env(ECO_SPLIT_MARGIN) / 100.0}]
+set split_min_loads $::env(ECO_SPLIT_MIN_LOADS)
+set split_buffer $::env(ECO_SPLIT_BUFFER)
+sta::with_output_to_variable slew_report {
+  report_check_types -max_slew -max_count 2000 -digits 2
+}
+# Names hold brackets, which get_pins reads as patterns
+proc eco_pin {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
+  if {[llength $pin] != 1} {
+    error "eco: pin $name matched [llength $pin] pins"
+  }
+  return $pin
+}
+set near_nets {}
+set parsed 0
+foreach line [split $slew_report "\n"] {
+  set words [regsub {\s*\((VIOLATED|MET)\)\s*$} [string trim $line] {}]
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$} $words -> pin_name limit slew slack]} continue
+  incr parsed
+  if {$slew < (1.0 - $split_margin) * $limit} continue
+  set net [get_nets -of_objects [eco_pin $pin_name]]
+  if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+  dict set near_nets [get_full_name $net] $net
+}
+# A report that gave no pins is a fault in this script, not a clean design
+if {!$parsed} {
+  error "eco: no pin read from the slew report"
+}
+puts "eco: [dict size $near_nets] signal nets within $::env(ECO_SPLIT_MARGIN)% of their slew limit"
+
 proc finish {} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
-if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && [dict size $near_nets] == 0} {
   puts "eco: timing met on the routed database, nothing to repair"
   finish
 }
@@ -49,6 +89,66 @@ set eco_slew_margin 20
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
+# Split the nets found near their slew limit above. The buffers go in inside
+# the incremental route, like the repair's own, so that their nets get global
+# routes on demand. The placer's grid is set up first, by a legalisation that
+# moves nothing on the routed database, since placing the buffers needs it.
+set split_count 0
+if {[dict size $near_nets]} {
+  detailed_placement
+}
+dict for {name net} $near_nets {
+  set loads {}
+  set clocked 0
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    # Clock nets keep their tree: the tree's own check holds them far under
+    # the limit, so one here would be a fault to look at, not to split
+    if {[llength [get_property $pin clocks]]} {
+      set clocked 1
+    }
+    lappend loads $pin
+  }
+  if {$clocked} {
+    puts "eco: $name drives clock pins, not split"
+    continue
+  }
+  if {[llength $loads] < $split_min_loads} {
+    puts "eco: $name near its slew limit with [llength $loads] loads, left to the repair"
+    continue
+  }
+  set points {}
+  foreach pin $loads {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+  }
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set part 0
+  foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach p $group {
+      incr sx [lindex $p 0]
+      incr sy [lindex $p 1]
+      lappend pins [lindex $p 2]
+    }
+    set n [llength $group]
+    set location [list [expr {$sx / $n / 1000.0}] [expr {$sy / $n / 1000.0}]]
+    insert_buffer -buffer_cell $split_buffer -load_pins $pins -location $location \
+      -buffer_name eco_split_${split_count}_$part -net_name eco_split_${split_count}_$part
+    incr part
+  }
+  puts "eco: $name split in two behind $split_buffer ([llength $loads] loads)"
+  incr split_count
+}
+puts "eco: $split_count nets split"
 set ::env(SLEW_MARGIN) $eco_slew_margin
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $eco_setup_margin

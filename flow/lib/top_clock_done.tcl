@@ -151,27 +151,29 @@ puts [format "clock slew: %d repairs, worst %.1f ps in the placement estimate (t
   $clock_repairs $slew $clock_slew_target]
 
 # PARTITION INSERTION DELAYS
-# Midway between the early and late clock-tree paths of each partition's clock
-# pin in its slow view, as the top's registers count midway too
+# The mean clock arrival over each partition's registers from its clock pin,
+# at the slow corner, which the partition's views step writes beside its slow
+# Liberty view (flow/lib/views.tcl). The midpoint of the view's early and late
+# clock-tree paths, used up to slice_final_04, read 45 ps under the lane's
+# mean and 34 ps under the monitor's, so that the flat clock put the monitor's
+# port registers up to 46 ps before the mean of all flops.
 proc insertion_delay {master} {
   foreach file $::env(ADDITIONAL_LIBS) {
     if {[file tail $file] ne "${master}_slow.lib"} continue
-    set stream [open $file]
+    set clock_file [file rootname $file].clock
+    if {![file exists $clock_file]} {
+      error "no $clock_file: write the partition's views again"
+    }
+    set stream [open $clock_file]
     set text [read $stream]
     close $stream
-    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-      error "$file is not in ps"
+    if {![regexp -line {^mean_flop_arrival\s+([-0-9.]+)$} $text -> delay]} {
+      error "$clock_file has no mean_flop_arrival line"
     }
-    set pin [string first {pin("clk")} $text]
-    set delays {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set at [string first $type $text $pin]
-      if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> delay]} {
-        error "$file has no $type on clk"
-      }
-      lappend delays $delay
+    if {$delay <= 0} {
+      error "$clock_file gives $delay ps, a view from before the tree"
     }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+    return $delay
   }
   error "no slow view of $master among ADDITIONAL_LIBS"
 }

@@ -31,6 +31,25 @@ set out [file normalize [file dirname $::env(RESULTS_DIR)]/../../../$::env(VIEW_
 file mkdir $out
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+# MEAN FLOP CLOCK ARRIVAL
+# The top balances each partition by its pin's arrival plus this figure, the
+# mean clock arrival over the partition's registers from its clock pin. The
+# midpoint of the view's early and late clock-tree paths, used before, read
+# 58 ps under the lane's mean in the flat clock of slice_final_04 (255.9
+# against 313.8 ps at SS), which put the monitor's port registers 46 ps
+# before the mean of all flops. The clock port is driven here as the level's
+# SDC drives it outside the views, since the arrival depends on the pin's
+# slew: with no driver the monitor read 184.0 ps, against 222.8 ps in the
+# flat clock and 225.6 ps with the driver. Before the tree the clock is ideal
+# and the figure is 0.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set arrival [mean_clock_arrival clk]
+set stream [open $out/${name}_$corner.clock w]
+puts $stream "# Mean clock arrival over the registers of $name from its clk pin, in ps,"
+puts $stream "# at the $corner corner, from $source (flow/lib/views.tcl)"
+puts $stream [format "mean_flop_arrival %.1f" $arrival]
+close $stream
+puts [format "views: mean flop clock arrival %.1f ps" $arrival]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$name.lef
 }
