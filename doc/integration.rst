@@ -64,7 +64,9 @@ Clocks and reset
      - West edge at the band's height, about 60 um above the south edge on
        the first estimate
    * - Insertion delay of the slice
-     - Not measured yet
+     - Mean late clock arrival over all registers from ``clk``: 570.6 ps at
+       SS, 433.4 ps at TT, 354.6 ps at FF (scripts/clock_tree_check.tcl on
+       slice_final_05, both modes)
    * - Reset
      - ``rst_n``, active low, synchronous to ``clk``, at least 16 cycles low
    * - Reset pipeline

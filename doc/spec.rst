@@ -703,8 +703,10 @@ Clock, power and test
 
 * The ``clk`` pin is on the west edge at the band's height. A trunk runs along
   the band to a central point, with branches of equal length to the
-  partitions' clock pins. The top's tree is built with the partitions' own
-  insertion delays, and flat timing judges it.
+  partitions' clock pins. The top's tree balances each partition by its
+  pin's arrival plus the mean clock arrival over the partition's registers,
+  which the partition's views step writes beside its slow view, and flat
+  timing and the own clock check judge it.
 * The partitions route to M6 and put their power pins on M6 (M1 and M2 rails,
   M5 and M6 straps). The SRAMs' M4 supply pins are crossed by M5 straps. The
   top routes to M7, and M8 and M9 carry its power mesh, joined to the

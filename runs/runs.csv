@@ -45,3 +45,8 @@ monitor_grt_05,alb_monitor,global route (scan pins at 550 ps),-5.8,-23.4,15.0,0,
 monitor_final_04,alb_monitor,final (scan pins at 550 ps; sign-off: SE slew 336.6 ps at FF),7.1,0.0,10.7,0,0,6506
 lane_final_04,alb_lane,final (flow mode; func at extracted -0.9 ps before the VT swap and +16.4 after),-7.3,-35.8,8.0,0,0,6738
 monitor_final_05,alb_monitor,final (nets near their slew limit on extracted parasitics split by the ECO),9.9,0.0,10.6,0,0,6506
+lane_final_05,alb_lane,final (ECO splits one 65-load net near its slew limit; func at extracted +19.5 ps after the VT swap),-8.8,-45.2,9.5,0,0,6738
+slice_final_03,alb_slice,final (sign-off: setup -3.4 ps at scan_out[27]; top IR 3.21%; area not kept),-8.1,-9.2,6.1,0,0,
+slice_final_04,alb_slice,final (repaired top tree; own clock check 77.5 ps; flat setup -11.7 ps; area not kept),18.0,0.0,6.8,0,0,
+slice_grt_05,alb_slice,global route (balance on the partitions' mean flop arrival; clock slew target 35 ps),6.0,0.0,20.0,0,,56144
+slice_final_05,alb_slice,final (own clock check and flat timing pass; flow mode hold 1.0 ps; sign-off hold +6.2 ps),14.3,0.0,1.0,0,0,56147

@@ -2,18 +2,18 @@ name,figure,value
 alb_lane,bench_dead_path_us,7.277
 alb_lane,bench_decision_rate_gps,4.7638
 alb_lane,bench_latency_cycles,7
-alb_lane,cell_area_um2,4057.69
+alb_lane,cell_area_um2,4058.15
 alb_lane,core_area_um2,10910.2
 alb_lane,die_area_um2,11043.3
 alb_lane,excepted_endpoints,0
 alb_lane,exceptions,1
-alb_lane,hold_slack_ns,0.008029
+alb_lane,hold_slack_ns,0.009544
 alb_lane,period_ns,0.833
 alb_lane,power_mw,37.7357
-alb_lane,setup_slack_ns,0.016411
+alb_lane,setup_slack_ns,0.019499
 alb_lane,synth_cells,27142
 alb_lane,timed_endpoints,20545
-alb_lane,wire_length_um,170666
+alb_lane,wire_length_um,170697
 alb_monitor,bench_dead_path_us,7.277
 alb_monitor,bench_decision_rate_gps,4.7638
 alb_monitor,bench_latency_cycles,7
@@ -32,15 +32,15 @@ alb_monitor,wire_length_um,143360
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7
-alb_slice,cell_area_um2,1114.79
+alb_slice,cell_area_um2,1112.56
 alb_slice,core_area_um2,72204.6
 alb_slice,die_area_um2,72511
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,1
-alb_slice,hold_slack_ns,0.008373
+alb_slice,hold_slack_ns,0.006155
 alb_slice,period_ns,0.833
-alb_slice,power_mw,182.728
-alb_slice,setup_slack_ns,0.012834
+alb_slice,power_mw,183.085
+alb_slice,setup_slack_ns,0.019523
 alb_slice,synth_cells,4631
 alb_slice,timed_endpoints,9012
-alb_slice,wire_length_um,69392.4
+alb_slice,wire_length_um,70297.2

@@ -34,14 +34,13 @@ write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 # MEAN FLOP CLOCK ARRIVAL
 # The top balances each partition by its pin's arrival plus this figure, the
 # mean clock arrival over the partition's registers from its clock pin. The
-# midpoint of the view's early and late clock-tree paths, used before, read
-# 58 ps under the lane's mean in the flat clock of slice_final_04 (255.9
-# against 313.8 ps at SS), which put the monitor's port registers 46 ps
-# before the mean of all flops. The clock port is driven here as the level's
-# SDC drives it outside the views, since the arrival depends on the pin's
-# slew: with no driver the monitor read 184.0 ps, against 222.8 ps in the
-# flat clock and 225.6 ps with the driver. Before the tree the clock is ideal
-# and the figure is 0.
+# midpoint of the view's early and late clock-tree paths, used up to
+# slice_final_04, lies under that mean: 255.9 against 280.3 ps for the lane
+# (lane_final_05) and 191.5 against 210.7 ps for the monitor
+# (monitor_final_05), at the slow corner. The clock port is driven here as the
+# level's SDC drives it outside the views, since the arrival depends on the
+# pin's slew: with no driver the monitor read 184.0 ps. Before the tree the
+# clock is ideal and the figure is 0.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set arrival [mean_clock_arrival clk]
 set stream [open $out/${name}_$corner.clock w]

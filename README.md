@@ -10,22 +10,20 @@ the configuration packets, the register bus and the metric broadcast. The
 specification is doc/spec.rst and the ports and registers are in
 doc/interface.rst.
 
-![Slice after routing (run slice_final_04)](runs/slice_final.png)
+![Slice after routing (run slice_final_05)](runs/slice_final.png)
 
-The lane is signed off: its complete `signoff run` passes (SIGNOFF PASS) on
-its routed GDS (lane_final_04), with every own check passing. The monitor's
-run (monitor_final_04) passes every check but one, the slew limit at FF on 21
-scan-enable pins of one routed net. The slice is routed to GDS on both views
-(slice_final_04). Its sign-off run meets setup, hold, IR drop, DRC and LVS,
-and fails only on the monitor's level, on figures recorded from the previous
-layout and on two pending rows that no longer fail. The slice's own clock check still fails on three drawn
-clock pins and on the monitor's port registers, which come 46 ps early, and
-flat timing misses 11.7 ps on the monitor's scan inputs for the same reason.
+Every level is signed off. The complete `signoff run` of the lane
+(lane_final_05), the monitor (monitor_final_05) and the slice
+(slice_final_05) each ends in SIGNOFF PASS on its routed GDS, the project's
+own checks pass at every level, and flat timing across the hierarchy passes
+in both modes at SS and FF (runs/slice_final_05.rst). `make signoff`, which
+rebuilds all of it from a clean checkout, has not been run end to end; the
+three layouts were built stage by stage with the same targets.
 
 ## Targets and results
 
 Figures come from the sign-off runs of the committed layouts (runs/signoff.csv:
-lane_final_04, monitor_final_04, slice_final_04) unless a run is named.
+lane_final_05, monitor_final_05, slice_final_05) unless a run is named.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -34,14 +32,14 @@ lane_final_04, monitor_final_04, slice_final_04) unless a run is named.
 | Dead path after the probe timeout | 8.0 us or less | 7.277 us | bench, dead_line |
 | Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 86.7%, 80%; slice 90%, 90% | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | every level passes | signoff coverage |
-| Setup at SS, 833 ps | 0 ps | lane +16.4 ps, monitor +10.0 ps, slice +12.8 ps | signoff slack |
-| Hold at FF | 0 ps | lane +8.0 ps, monitor +11.3 ps, slice +8.4 ps | signoff slack |
-| Slew at FF | 320 ps (Liberty) | monitor 336.6 ps on 21 scan-enable pins (fails); lane and slice pass | signoff electrical |
+| Setup at SS, 833 ps | 0 ps | lane +19.5 ps, monitor +9.9 ps, slice +19.5 ps; flat +9.9 ps | signoff slack; scripts/flat_timing.tcl |
+| Hold at FF | 0 ps | lane +9.5 ps, monitor +11.1 ps, slice +6.2 ps; flat +2.9 ps | signoff slack; scripts/flat_timing.tcl |
+| Slew at FF | 320 ps (Liberty) | every level passes at every corner | signoff electrical |
 | Static IR drop | 1.0% a partition, 2.0% the top | lane 0.26%, monitor 0.23%, slice 1.18% | signoff ir |
-| Power (SRAMs at 4 and 5 mW) | none | lane 37.7 mW, monitor 28.1 mW, slice 182.7 mW | signoff power |
-| Clock slew, every pin, every corner | 60 ps (own check) | lane 57.7 ps, monitor 53.6 ps; slice 77.5 ps at SS on three drawn-tree pins (fails) | scripts/clock_tree_check.tcl |
-| Port-register skew | 30 ps (own check) | lane -27.2 ps, monitor +9.3 ps; slice -46.1 ps at the monitor's port registers (fails) | scripts/clock_tree_check.tcl |
-| SLVT share | 25% of cells | lane 16.4%, monitor 13.0%, top 4.1% | check_floorplan |
+| Power (SRAMs at 4 and 5 mW) | none | lane 37.7 mW, monitor 28.1 mW, slice 183.1 mW | signoff power |
+| Clock slew, every pin, every corner | 60 ps (own check) | lane 57.3 ps, monitor 53.7 ps, slice 57.3 ps (at SS) | scripts/clock_tree_check.tcl |
+| Port-register skew | 30 ps (own check) | lane -24.2 ps, monitor +9.1 ps, slice +17.2 ps (SS) and -16.6 ps (FF) | scripts/clock_tree_check.tcl |
+| SLVT share | 25% of cells | lane 16.4%, monitor 13.0%, top 4.4% | check_floorplan |
 | Scan chains | 800 flops or less | lane 6 x 627, monitor 6 x 605, top 4 x 356 | check_floorplan, scan_shift |
 | Channels | 10 um or less | lanes 9.941 and 9.989 um apart, band 9.686 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 56.1% | check_floorplan |
@@ -49,9 +47,10 @@ lane_final_04, monitor_final_04, slice_final_04) unless a run is named.
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
 assumed 50 um bump array (doc/spec.rst, Clock, power and test). The slice's
-power rose from 154.0 mW (slice_final_03) to 182.7 mW; the larger clock
-drivers of the top's tree and the lanes' clock-pin buffers are in that
-difference, which has not been broken down.
+183.1 mW is each partition's own sign-off figure (4 x 37.74 + 28.13 =
+179.07 mW) plus 4.0 mW of top logic, of which 2.3 mW is its clock. The
+154.0 mW recorded for slice_final_03 cannot be broken down the same way,
+since that run's report was not kept.
 
 RATE_WIDTH is 12, the bottom of the accepted range, and the lane is 28% over
 its planned cell count; the monitor is 37% over and the top's own logic well
@@ -76,30 +75,21 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 
 ## What is open
 
-Every miss of the sign-off command stands in signoff/pending with its figure.
-Beyond those:
+signoff/pending is empty: no check of the sign-off command fails at any
+level. Beyond it:
 
-- The monitor's scan-enable net in bank 0 must be split by an ECO on its
-  routed database (runs/monitor_final_04.rst). That changes its GDS, so the
-  slice must then be built and signed off again; until then the slice's
-  level check fails on the monitor.
-- The slice's own clock check (runs/slice_final_04.rst): the drawn side
-  buffers `clk_west` and `clk_east` and one clock gate see up to 77.5 ps at
-  SS against 60, where the placement estimate read under 50 ps, and the
-  monitor's port registers come up to 46 ps before the mean flop arrival
-  against 30 ps. The balance uses each partition's insertion delay from its
-  Liberty view, which puts the lanes' mean flop arrival later than the view
-  suggests. The same early monitor clock fails flat timing in the functional
-  mode at SS by 11.7 ps, from the slice's `scan_in` pins into the monitor's
-  first scan flops; every path through a lane meets it (+16.4 ps).
-- The slice's complete sign-off run of slice_final_04 also failed record (its
-  figures were recorded from slice_final_03) and two pending rows that no
-  longer fail; runs/signoff.csv and signoff/pending are updated, and a run of
-  those checks alone is in the run record. The complete run was not repeated.
-- The ECO stage repairs on the global route's estimate with margins (20% on
-  slew, 25 ps on setup), because the resizer cannot update extracted
-  parasitics; the final VT swap works on the extraction but only swaps
-  threshold, so a slew miss in a routed wire (the monitor's) stays.
+- `make signoff` has not been run from a clean checkout. It rebuilds every
+  level from its RTL and takes about four hours; the committed layouts came
+  from the same stage targets, run stage by stage (runs/*.rst).
+- The top's balance counts each partition by its mean flop clock arrival
+  from its views step, which the flat clock still exceeds for the lanes: at
+  SS the lanes' registers come 14 to 17 ps after the monitor's and 2 to 5 ps
+  after the top's (runs/slice_final_05.rst). The port registers are within
+  17.2 ps of the mean, against 30.
+- The ECO splits nets near their slew limit only when they have eight loads
+  or more; smaller nets go to the repair on global-route estimates, which
+  the extraction can still read as over the limit (the slice had 14 such
+  nets before its ECO, and none failed at sign-off).
 - A second sweep change dropped in one bank within one pass is not protected
   by the retry, so the dead-path bound holds only for the first drop.
 - The bench's model accepts either outcome of a scrub while a GAP_TIMEOUT
@@ -112,8 +102,6 @@ Beyond those:
 - The slice's IR figure depends on an assumed bump array (50 um pitch,
   16 um pads, origin half a pitch from the die corner); the chip's real bump
   map must replace it.
-- `make signoff` was not run from a clean checkout; it rebuilds every level
-  and takes about four hours.
 
 ## Layout
 
