@@ -41,3 +41,14 @@ The views were written again, one corner a session, with the monitor's mean
 flop clock arrival beside each Liberty file for the top's balance
 (flow/lib/views.tcl): 210.7 ps at the slow corner with the clock port driven
 as the level's SDC drives it.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make monitor-final`` was run in a fresh clone of commit d33490a with an
+empty build folder and an empty HOME (six threads). It went from synthesis
+to the VT swap with the same figures at every stage (global route WNS
+-5.8 ps, TNS -23.4 ps, hold 15.0 ps, 27725 cells; final WNS 9.9 ps, hold
+10.6 ps, 27826 cells; 3 nets split, 4 cells swapped to SLVT), and its final
+netlist and DEF are byte for byte the ones signed off here. Only the monitor
+was rebuilt this way; the lane and the slice were not.
