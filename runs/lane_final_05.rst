@@ -31,3 +31,12 @@ flop clock arrival beside each Liberty file (280.3 ps at the slow corner with
 the clock port driven as the level's SDC drives it; the own clock check reads
 299.5 ps, since it takes each flop's late arrival where the views take the
 midpoint of early and late).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make lane-final`` was run in a fresh clone of commit c90c939 with an empty
+build folder and an empty HOME (eight threads). Every stage gave the same
+figures (placement WNS 4.0 ps, global route WNS -3.1 ps and hold 15.0 ps,
+final WNS -8.8 ps and hold 9.5 ps in the flow's mode, 30342 cells), and the
+final netlist and DEF are byte for byte the ones signed off here.

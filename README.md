@@ -80,10 +80,11 @@ level. Beyond it:
 
 - `make signoff` has not been run from a clean checkout. It rebuilds every
   level from its RTL and takes about four hours; the committed layouts came
-  from the same stage targets, run stage by stage (runs/*.rst). Only the
-  monitor was rebuilt from a fresh clone (`make monitor-final`), and its
-  final netlist and DEF came out byte for byte the same
-  (runs/monitor_final_05.rst).
+  from the same stage targets, run stage by stage (runs/*.rst). The lane
+  and the monitor were each rebuilt from a fresh clone (`make lane-final`,
+  `make monitor-final`), and their final netlists and DEFs came out byte for
+  byte the same (runs/lane_final_05.rst, runs/monitor_final_05.rst); the
+  slice was not rebuilt that way, nor were the sign-off runs repeated there.
 - The top's balance counts each partition by its mean flop clock arrival
   from its views step, which the flat clock still exceeds for the lanes: at
   SS the lanes' registers come 14 to 17 ps after the monitor's and 2 to 5 ps
