@@ -23,7 +23,10 @@ if [ -z "${FLOW_LOCK_HELD:-}" ] && [[ "${1:-}" != print-* ]]; then
   export FLOW_LOCK_HELD=1
 fi
 
-exec make --no-print-directory -f "$FLOW_HOME/Makefile" \
+# -j1: the flow's targets named in one call run in order. Under a parallel
+# make (make -j2 lane-views monitor-views) the job slots were passed down, and
+# do-5_3_fillcell started before do-5_2_route had written its database.
+exec make -j1 --no-print-directory -f "$FLOW_HOME/Makefile" \
   DESIGN_CONFIG="$flow_dir/$level/config.mk" \
   WORK_HOME="$repo_dir/build/flow/$level" \
   NUM_CORES="${FLOW_CORES:-6}" \
