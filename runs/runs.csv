@@ -50,3 +50,6 @@ slice_final_03,alb_slice,final (sign-off: setup -3.4 ps at scan_out[27]; top IR 
 slice_final_04,alb_slice,final (repaired top tree; own clock check 77.5 ps; flat setup -11.7 ps; area not kept),18.0,0.0,6.8,0,0,
 slice_grt_05,alb_slice,global route (balance on the partitions' mean flop arrival; clock slew target 35 ps),6.0,0.0,20.0,0,,56144
 slice_final_05,alb_slice,final (own clock check and flat timing pass; flow mode hold 1.0 ps; sign-off hold +6.2 ps),14.3,0.0,1.0,0,0,56147
+signoff_clean_01,alb_lane,final (make signoff from a clean checkout; netlist and DEF identical to lane_final_05),-8.8,-45.2,9.5,0,0,6738
+signoff_clean_01,alb_monitor,final (make signoff from a clean checkout; netlist and DEF identical to monitor_final_05),9.9,0.0,10.6,0,0,6506
+signoff_clean_01,alb_slice,final (make signoff from a clean checkout; netlist and DEF identical to slice_final_05),14.3,0.0,1.0,0,0,56147

@@ -16,9 +16,10 @@ Every level is signed off. The complete `signoff run` of the lane
 (lane_final_05), the monitor (monitor_final_05) and the slice
 (slice_final_05) each ends in SIGNOFF PASS on its routed GDS, the project's
 own checks pass at every level, and flat timing across the hierarchy passes
-in both modes at SS and FF (runs/slice_final_05.rst). `make signoff`, which
-rebuilds all of it from a clean checkout, has not been run end to end; the
-three layouts were built stage by stage with the same targets.
+in both modes at SS and FF (runs/slice_final_05.rst). `make signoff` was
+run from a clean checkout (runs/signoff_clean_01.rst): it rebuilt every
+level from its RTL, ended with every check passing, and gave final netlists
+and DEFs byte for byte those of the committed layouts.
 
 ## Targets and results
 
@@ -78,13 +79,6 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 signoff/pending is empty: no check of the sign-off command fails at any
 level. Beyond it:
 
-- `make signoff` has not been run from a clean checkout. It rebuilds every
-  level from its RTL and takes about four hours; the committed layouts came
-  from the same stage targets, run stage by stage (runs/*.rst). The lane
-  and the monitor were each rebuilt from a fresh clone (`make lane-final`,
-  `make monitor-final`), and their final netlists and DEFs came out byte for
-  byte the same (runs/lane_final_05.rst, runs/monitor_final_05.rst); the
-  slice was not rebuilt that way, nor were the sign-off runs repeated there.
 - The top's balance counts each partition by its mean flop clock arrival
   from its views step, which the flat clock still exceeds for the lanes: at
   SS the lanes' registers come 14 to 17 ps after the monitor's and 2 to 5 ps
@@ -119,7 +113,10 @@ level. Beyond it:
   -final, -views, -signoff, -check; -final includes the VT swap on the
   extracted database). `make signoff` builds every level from
   its RTL to GDS and runs the sign-off command, the project's own checks and
-  flat timing on each.
+  flat timing on each (2 h 15 min once the partitions are built; about
+  3 h 30 min from a clean checkout when `make -j2 lane-views monitor-views`
+  builds the two partitions side by side first, as in
+  runs/signoff_clean_01.rst).
 - signoff/, designs/: the sign-off configurations, their locked limits and
   the design descriptions.
 - scripts/: the project's own checks (floorplan and scan targets, scan shift,
