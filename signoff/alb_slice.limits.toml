@@ -64,3 +64,7 @@ max = 8
 [[goal]]
 figure = "bench_max_dead_path_us"
 max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 72511
