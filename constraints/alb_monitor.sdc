@@ -26,10 +26,18 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 
 # SCAN ENABLE
 # Functional mode holds scan_en at 0. In shift mode it is free, so its own
-# switching between shift and capture is timed at the 10 ns shift period. The
-# flow leaves it free at the functional period, so shift paths are repaired too.
+# switching between shift and capture is timed at the 10 ns shift period.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# The flow runs at the functional period with scan_en free, so that shift
+# paths get hold repair. scan_en never switches in functional operation, and
+# its setup is judged in sign-off's shift mode at 10 ns, so the flow does not
+# time its setup at 833 ps, as at the slice. The timing views keep the check,
+# so that the slice's shift mode still sees scan_en setup into this level.
+if {$mode eq "flow" && ![info exists ::env(TIMING_VIEWS)]} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # PROBE AND QUEUE-DEPTH PORTS

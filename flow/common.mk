@@ -49,8 +49,6 @@ export VT_ECO_MARGIN = 10
 
 # ROUTED ECO: NETS NEAR THEIR SLEW LIMIT
 # Signal nets whose extracted slew comes within ECO_SPLIT_MARGIN percent of the
-# limit, with ECO_SPLIT_MIN_LOADS loads or more, are split in two behind
-# ECO_SPLIT_BUFFER (flow/lib/eco_timing.tcl)
+# limit are split behind ECO_SPLIT_BUFFER (flow/lib/eco_timing.tcl)
 export ECO_SPLIT_MARGIN = 10
-export ECO_SPLIT_MIN_LOADS = 8
 export ECO_SPLIT_BUFFER = BUFx12_ASAP7_75t_L

@@ -75,13 +75,13 @@ main() {
       previous=place
       variables="LAYER_PARASITICS_FILE CTS_BUF_LIST CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE
         CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING LEVEL_SDC
-        SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUF_CELL CLOCK_PORT_NAME CLOCK_PORT_BUFFER CLOCK_PORT_STEP"
+        SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUF_CELL CLOCK_PORT_NAME CLOCK_PORT_BUFFER CLOCK_PORT_STEP SRAM_CLOCK_LEVELS_UP"
       # The top's own tree settings, hashed only where they exist
       if [ "$level" = alb_slice ]; then
         variables="$variables TOP_CLOCK_BUFFER TOP_CLOCK_DELAY_BUFFER TOP_CTS_ARGS TOP_CLOCK_SLEW_TARGET TOP_CLOCK_GROUP_EARLY
           PARTITION_CLOCK_FILES"
       fi
-      files="$flow_dir/lib/common.tcl $flow_dir/lib/clock_tree.tcl"
+      files="$flow_dir/lib/common.tcl $flow_dir/lib/clock_tree.tcl $flow_dir/lib/scan_restitch.tcl"
       targets="do-cts"
       result=$results/4_cts.odb
       ;;
@@ -104,8 +104,8 @@ main() {
       ;;
     eco)
       previous=route
-      variables="SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS OR_SEED ECO_SPLIT_MARGIN ECO_SPLIT_MIN_LOADS ECO_SPLIT_BUFFER"
-      files="$flow_dir/lib/eco_timing.tcl $flow_dir/lib/eco_extract.tcl"
+      variables="SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS OR_SEED ECO_SPLIT_MARGIN ECO_SPLIT_BUFFER"
+      files="$flow_dir/lib/eco_timing.tcl $flow_dir/lib/eco_extract.tcl $flow_dir/lib/common.tcl"
       targets="run RUN_SCRIPT=$flow_dir/lib/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco"
       result=$results/5_route.odb
       ;;

@@ -1,55 +1,55 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2
-lane_place_01,alb_lane,place,-63.1,-23161.8,-6.2,0,,6902
-lane_place_02,alb_lane,place,-0.0,-0.0,-6.2,0,,6908
-lane_place_03,alb_lane,place,-16.4,-224.5,-8.8,0,,6954
-lane_place_04,alb_lane,place,-6.3,-22.6,-7.8,0,,7001
-monitor_place_01,alb_monitor,global place (stitching refused),,,,,,
-monitor_place_02,alb_monitor,place (trial: chains of 907),0.2,0.0,5.3,0,,6273
-slice_place_01,alb_slice,place,-490.5,-139136.2,-7.5,0,,57654
-slice_place_02,alb_slice,place,-238.2,-35716.9,-7.3,0,,57642
-lane_place_05,alb_lane,place,-3.9,-3.9,-8.0,0,,6976
-monitor_place_03,alb_monitor,place (trial: chains of 907),1.1,0.0,6.0,0,,6276
-slice_place_03,alb_slice,place,-415.7,-72374.6,-7.5,0,,58450
-monitor_place_04,alb_monitor,place,0.5,0.0,-5.1,0,,6269
-monitor_grt_01,alb_monitor,global route (SRAMs on register leaves),-17.1,-41.0,15.0,0,,6507
-monitor_grt_02,alb_monitor,global route,-7.5,-59.1,15.0,0,,6495
-lane_place_06,alb_lane,place,-17.0,-179.2,-8.1,0,,6475
-slice_place_04,alb_slice,place (floorplan of slice_place_03; diagnostic),-36.1,-57.6,-7.5,0,,58448
-slice_place_05,alb_slice,place (port-buffer strips),-37.9,-75.2,0.5,0,,58483
-slice_place_06,alb_slice,place (partition views after their clock trees; slow and fast),-30.0,-55.5,-18.3,0,,58482
-slice_grt_01,alb_slice,global route (trunk and branches; balanced tree),-79.7,-311.4,10.0,0,,58626
-monitor_final_01,alb_monitor,final (GDS),-5.2,-19.3,10.7,0,0,6495
-slice_final_01,alb_slice,final (interim partition views; lane without GDS),-82.4,-309.3,-0.3,0,0,58626
-lane_grt_01,alb_lane,global route (not routed further),-41.0,-6013.9,15.1,0,,6860
-lane_place_07,alb_lane,place (registered decay select),-6.6,-422.3,-9.7,0,,6487
-monitor_place_05,alb_monitor,place (scan pins west; scan_out buffers),0.7,0.0,-5.3,0,,6265
-monitor_grt_03,alb_monitor,global route,-0.3,-0.4,15.0,0,,6494
-lane_grt_02,alb_lane,clock tree (stopped: decay select copies merged by synthesis),-24.2,,14.7,,,
-lane_place_08,alb_lane,place (decay select copies kept),-0.1,-0.1,-9.2,0,,6450
-lane_grt_03,alb_lane,global route (not routed further; LEN_SHIFT shifter next),-25.8,-1096.0,15.0,0,,6846
-monitor_final_02,alb_monitor,final (scan pins west; scan_out buffers; superseded by the stream fix),8.2,0.0,10.6,0,0,6494
-monitor_place_06,alb_monitor,place (round-robin fix in the stream),-0.1,-0.1,-4.7,0,,6263
-monitor_grt_04,alb_monitor,global route,-7.3,-29.9,15.0,0,,6490
-lane_place_09,alb_lane,place (registered length scale),4.0,0.0,-9.3,0,,6440
-lane_grt_04,alb_lane,global route,-5.4,-47.7,15.0,0,,6724
-monitor_final_03,alb_monitor,final (GDS),2.1,0.0,13.2,0,0,6490
-lane_final_01,alb_lane,final (GDS; flow mode with scan_en timed at 833 ps; func mode -0.1 ps),-37.7,-2765.1,13.2,0,0,6734
-slice_place_07,alb_slice,place (final partition views; dense top mesh),0.7,0.0,-10.3,0,,55854
-slice_final_02,alb_slice,final (pre-ECO lane views; trial sign-off: hold -3.1 ps at lane inputs; IR 2.68%),14.2,0.0,1.7,0,0,55997
-lane_final_02,alb_lane,final (ECO on global-route estimates with margins),23.3,0.0,8.7,0,0,6736
-lane_grt_05,alb_lane,global route (band outputs at 415 ps; clock port buffer),-1.5,-6.2,14.5,0,,6740
-lane_final_03,alb_lane,final (SIGNOFF PASS; root-buffer input slew 67.1 ps; superseded),6.3,0.0,11.7,0,0,6740
-monitor_final_rebuild,alb_monitor,final (rebuilt on the current scripts; same figures as monitor_final_03),2.1,0.0,13.2,0,0,6490
-lane_grt_06,alb_lane,global route (clock port buffers every 40 um),-3.1,-7.7,15.0,0,,6738
-monitor_grt_05,alb_monitor,global route (scan pins at 550 ps),-5.8,-23.4,15.0,0,,6506
-monitor_final_04,alb_monitor,final (scan pins at 550 ps; sign-off: SE slew 336.6 ps at FF),7.1,0.0,10.7,0,0,6506
-lane_final_04,alb_lane,final (flow mode; func at extracted -0.9 ps before the VT swap and +16.4 after),-7.3,-35.8,8.0,0,0,6738
-monitor_final_05,alb_monitor,final (nets near their slew limit on extracted parasitics split by the ECO),9.9,0.0,10.6,0,0,6506
-lane_final_05,alb_lane,final (ECO splits one 65-load net near its slew limit; func at extracted +19.5 ps after the VT swap),-8.8,-45.2,9.5,0,0,6738
-slice_final_03,alb_slice,final (sign-off: setup -3.4 ps at scan_out[27]; top IR 3.21%; area not kept),-8.1,-9.2,6.1,0,0,
-slice_final_04,alb_slice,final (repaired top tree; own clock check 77.5 ps; flat setup -11.7 ps; area not kept),18.0,0.0,6.8,0,0,
-slice_grt_05,alb_slice,global route (balance on the partitions' mean flop arrival; clock slew target 35 ps),6.0,0.0,20.0,0,,56144
-slice_final_05,alb_slice,final (own clock check and flat timing pass; flow mode hold 1.0 ps; sign-off hold +6.2 ps),14.3,0.0,1.0,0,0,56147
-signoff_clean_01,alb_lane,final (make signoff from a clean checkout; netlist and DEF identical to lane_final_05),-8.8,-45.2,9.5,0,0,6738
-signoff_clean_01,alb_monitor,final (make signoff from a clean checkout; netlist and DEF identical to monitor_final_05),9.9,0.0,10.6,0,0,6506
-signoff_clean_01,alb_slice,final (make signoff from a clean checkout; netlist and DEF identical to slice_final_05),14.3,0.0,1.0,0,0,56147
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2,func_setup_ps,func_hold_ps,shift_setup_ps,shift_hold_ps
+lane_place_01,alb_lane,place,-63.1,-23161.8,-6.2,0,,6902,,,,
+lane_place_02,alb_lane,place,-0.0,-0.0,-6.2,0,,6908,,,,
+lane_place_03,alb_lane,place,-16.4,-224.5,-8.8,0,,6954,,,,
+lane_place_04,alb_lane,place,-6.3,-22.6,-7.8,0,,7001,,,,
+monitor_place_01,alb_monitor,global place (stitching refused),,,,,,,,,,
+monitor_place_02,alb_monitor,place (trial: chains of 907),0.2,0.0,5.3,0,,6273,,,,
+slice_place_01,alb_slice,place,-490.5,-139136.2,-7.5,0,,57654,,,,
+slice_place_02,alb_slice,place,-238.2,-35716.9,-7.3,0,,57642,,,,
+lane_place_05,alb_lane,place,-3.9,-3.9,-8.0,0,,6976,,,,
+monitor_place_03,alb_monitor,place (trial: chains of 907),1.1,0.0,6.0,0,,6276,,,,
+slice_place_03,alb_slice,place,-415.7,-72374.6,-7.5,0,,58450,,,,
+monitor_place_04,alb_monitor,place,0.5,0.0,-5.1,0,,6269,,,,
+monitor_grt_01,alb_monitor,global route (SRAMs on register leaves),-17.1,-41.0,15.0,0,,6507,,,,
+monitor_grt_02,alb_monitor,global route,-7.5,-59.1,15.0,0,,6495,,,,
+lane_place_06,alb_lane,place,-17.0,-179.2,-8.1,0,,6475,,,,
+slice_place_04,alb_slice,place (floorplan of slice_place_03; diagnostic),-36.1,-57.6,-7.5,0,,58448,,,,
+slice_place_05,alb_slice,place (port-buffer strips),-37.9,-75.2,0.5,0,,58483,,,,
+slice_place_06,alb_slice,place (partition views after their clock trees; slow and fast),-30.0,-55.5,-18.3,0,,58482,,,,
+slice_grt_01,alb_slice,global route (trunk and branches; balanced tree),-79.7,-311.4,10.0,0,,58626,,,,
+monitor_final_01,alb_monitor,final (GDS),-5.2,-19.3,10.7,0,0,6495,,,,
+slice_final_01,alb_slice,final (interim partition views; lane without GDS),-82.4,-309.3,-0.3,0,0,58626,,,,
+lane_grt_01,alb_lane,global route (not routed further),-41.0,-6013.9,15.1,0,,6860,,,,
+lane_place_07,alb_lane,place (registered decay select),-6.6,-422.3,-9.7,0,,6487,,,,
+monitor_place_05,alb_monitor,place (scan pins west; scan_out buffers),0.7,0.0,-5.3,0,,6265,,,,
+monitor_grt_03,alb_monitor,global route,-0.3,-0.4,15.0,0,,6494,,,,
+lane_grt_02,alb_lane,clock tree (stopped: decay select copies merged by synthesis),-24.2,,14.7,,,,,,,
+lane_place_08,alb_lane,place (decay select copies kept),-0.1,-0.1,-9.2,0,,6450,,,,
+lane_grt_03,alb_lane,global route (not routed further; LEN_SHIFT shifter next),-25.8,-1096.0,15.0,0,,6846,,,,
+monitor_final_02,alb_monitor,final (scan pins west; scan_out buffers; superseded by the stream fix),8.2,0.0,10.6,0,0,6494,,,,
+monitor_place_06,alb_monitor,place (round-robin fix in the stream),-0.1,-0.1,-4.7,0,,6263,,,,
+monitor_grt_04,alb_monitor,global route,-7.3,-29.9,15.0,0,,6490,,,,
+lane_place_09,alb_lane,place (registered length scale),4.0,0.0,-9.3,0,,6440,,,,
+lane_grt_04,alb_lane,global route,-5.4,-47.7,15.0,0,,6724,,,,
+monitor_final_03,alb_monitor,final (GDS),2.1,0.0,13.2,0,0,6490,,,,
+lane_final_01,alb_lane,final (GDS; flow mode with scan_en timed at 833 ps; func mode -0.1 ps),-37.7,-2765.1,13.2,0,0,6734,,,,
+slice_place_07,alb_slice,place (final partition views; dense top mesh),0.7,0.0,-10.3,0,,55854,,,,
+slice_final_02,alb_slice,final (pre-ECO lane views; trial sign-off: hold -3.1 ps at lane inputs; IR 2.68%),14.2,0.0,1.7,0,0,55997,,,,
+lane_final_02,alb_lane,final (ECO on global-route estimates with margins),23.3,0.0,8.7,0,0,6736,,,,
+lane_grt_05,alb_lane,global route (band outputs at 415 ps; clock port buffer),-1.5,-6.2,14.5,0,,6740,,,,
+lane_final_03,alb_lane,final (SIGNOFF PASS; root-buffer input slew 67.1 ps; superseded),6.3,0.0,11.7,0,0,6740,31.0,11.7,5524.2,11.7
+monitor_final_rebuild,alb_monitor,final (rebuilt on the current scripts; same figures as monitor_final_03),2.1,0.0,13.2,0,0,6490,,,,
+lane_grt_06,alb_lane,global route (clock port buffers every 40 um),-3.1,-7.7,15.0,0,,6738,,,,
+monitor_grt_05,alb_monitor,global route (scan pins at 550 ps),-5.8,-23.4,15.0,0,,6506,,,,
+monitor_final_04,alb_monitor,final (scan pins at 550 ps; sign-off: SE slew 336.6 ps at FF),7.1,0.0,10.7,0,0,6506,10.0,11.3,5533.3,11.3
+lane_final_04,alb_lane,final (flow mode; func at extracted -0.9 ps before the VT swap and +16.4 after),-7.3,-35.8,8.0,0,0,6738,16.4,8.0,5514.0,8.0
+monitor_final_05,alb_monitor,final (nets near their slew limit on extracted parasitics split by the ECO),9.9,0.0,10.6,0,0,6506,9.9,11.1,5532.8,11.1
+lane_final_05,alb_lane,final (ECO splits one 65-load net near its slew limit; func at extracted +19.5 ps after the VT swap),-8.8,-45.2,9.5,0,0,6738,19.5,9.5,5512.4,9.5
+slice_final_03,alb_slice,final (sign-off: setup -3.4 ps at scan_out[27]; top IR 3.21%; area not kept),-8.1,-9.2,6.1,0,0,,,,,
+slice_final_04,alb_slice,final (repaired top tree; own clock check 77.5 ps; flat setup -11.7 ps; area not kept),18.0,0.0,6.8,0,0,,12.8,8.4,3380.8,8.4
+slice_grt_05,alb_slice,global route (balance on the partitions' mean flop arrival; clock slew target 35 ps),6.0,0.0,20.0,0,,56144,,,,
+slice_final_05,alb_slice,final (own clock check and flat timing pass; flow mode hold 1.0 ps; sign-off hold +6.2 ps),14.3,0.0,1.0,0,0,56147,19.5,6.2,3325.5,6.2
+signoff_clean_01,alb_lane,final (make signoff from a clean checkout; netlist and DEF identical to lane_final_05),-8.8,-45.2,9.5,0,0,6738,19.5,9.5,5512.4,9.5
+signoff_clean_01,alb_monitor,final (make signoff from a clean checkout; netlist and DEF identical to monitor_final_05),9.9,0.0,10.6,0,0,6506,9.9,11.1,5532.8,11.1
+signoff_clean_01,alb_slice,final (make signoff from a clean checkout; netlist and DEF identical to slice_final_05),14.3,0.0,1.0,0,0,56147,19.5,6.2,3325.5,6.2

@@ -168,3 +168,17 @@ proc expect_all_pins_placed {} {
     error "ports without a pin side: [lrange $missing 0 20]"
   }
 }
+
+# Worst slew against its limit at one corner: {pin limit slew}, times in ps
+proc worst_slew {corner} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -corner $corner -max_count 1 -digits 2
+  }
+  foreach line [split $report "\n"] {
+    set words [regsub {\s*\((VIOLATED|MET)\)\s*$} [string trim $line] {}]
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$} $words -> pin limit slew slack]} {
+      return [list $pin $limit $slew]
+    }
+  }
+  error "no slew check read at the $corner corner"
+}

@@ -46,6 +46,20 @@ foreach entry $::sram_clock_pins {
   set leaf_master [$leaf getMaster]
   set feed [[$leaf findITerm A] getNet]
 
+  # SRAM_CLOCK_LEVELS_UP moves the feed that many buffers up the tree, which
+  # clocks the SRAM earlier than the flops around it
+  set levels_up [expr {[info exists ::env(SRAM_CLOCK_LEVELS_UP)] ? $::env(SRAM_CLOCK_LEVELS_UP) : 0}]
+  for {set level 0} {$level < $levels_up} {incr level} {
+    set driver ""
+    foreach feed_iterm [$feed getITerms] {
+      if {[$feed_iterm isOutputSignal]} {
+        set driver [$feed_iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set feed [[$driver findITerm A] getNet]
+  }
+
   # The buffer goes just outside the pin's macro edge; detailed placement
   # legalizes it with the repair below.
   lassign [rect_um [[$iterm getInst] getBBox]] mxl myl mxh myh
@@ -125,6 +139,8 @@ if {[info exists ::env(CLOCK_PORT_BUFFER)] && $::env(CLOCK_PORT_BUFFER) ne ""} {
     [$master getName] $distance [llength $loads]]
   global_connect
 }
+
+source $::env(FLOW_LIB)/scan_restitch.tcl
 
 # CONSTRAINTS WITH THE BUILT TREE
 # The port delays count from the registers' mean clock arrival, which exists

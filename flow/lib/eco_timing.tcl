@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIB)/common.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -19,18 +20,22 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 puts "eco: $slew_before pins over their slew limit"
+foreach corner {slow fast} {
+  lassign [worst_slew $corner] pin limit slew
+  puts [format "eco: worst slew at %s before the ECO %.1f ps of %.1f (%s)" $corner $slew $limit $pin]
+}
 
 # SIGNAL NETS NEAR THE SLEW LIMIT ON EXTRACTED PARASITICS
 # The repair further down works on global-route estimates. On monitor_final_04
 # it left a 93-pin scan-enable net whose routed wire gave 336.6 ps of slew at
-# FF against the 320 ps limit, where the estimate had read it as met. Here,
-# every signal net with a pin within ECO_SPLIT_MARGIN percent of its limit on
-# the extracted parasitics, and with at least ECO_SPLIT_MIN_LOADS loads, has
-# its loads divided in two at the median of the longer side of their bounding
-# box, and each half gets a buffer of its own at its centre. Nets with fewer
-# loads are left to the repair, which resizes their drivers.
+# FF against the 320 ps limit, where the estimate had read it as met, and the
+# slice had 14 nets of fewer than eight loads that the extraction read near
+# their limit after it (slice_final_05). Here every signal net with a pin
+# within ECO_SPLIT_MARGIN percent of its limit on the extracted parasitics is
+# split, whatever its load count. Its loads are divided in two at the median
+# of the longer side of their bounding box, and each half gets a buffer of its
+# own at its centre. A single load gets one buffer halfway along its wire.
 set split_margin [expr {$::env(ECO_SPLIT_MARGIN) / 100.0}]
-set split_min_loads $::env(ECO_SPLIT_MIN_LOADS)
 set split_buffer $::env(ECO_SPLIT_BUFFER)
 sta::with_output_to_variable slew_report {
   report_check_types -max_slew -max_count 2000 -digits 2
@@ -113,8 +118,31 @@ dict for {name net} $near_nets {
     puts "eco: $name drives clock pins, not split"
     continue
   }
-  if {[llength $loads] < $split_min_loads} {
-    puts "eco: $name near its slew limit with [llength $loads] loads, left to the repair"
+  if {[llength $loads] == 1} {
+    set db_net [sta::sta_to_db_net $net]
+    set boxes {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend boxes [[$iterm getInst] getBBox]
+      }
+    }
+    foreach bterm [$db_net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] != 1} {
+      error "eco: $name has [llength $boxes] drivers"
+    }
+    lappend boxes [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getBBox]
+    set ends {}
+    foreach box $boxes {
+      lappend ends [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign $ends x0 y0 x1 y1
+    set location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+    insert_buffer -buffer_cell $split_buffer -load_pins $loads -location $location \
+      -buffer_name eco_split_${split_count}_0 -net_name eco_split_${split_count}_0
+    puts "eco: $name gets $split_buffer halfway to its single load"
+    incr split_count
     continue
   }
   set points {}

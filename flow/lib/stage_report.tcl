@@ -84,6 +84,10 @@ puts $summary [format "hold_buffers       %d" $hold_buffers]
 puts $summary [format "setup_wns_ps       %.1f" $wns]
 puts $summary [format "setup_tns_ps       %.1f" $tns]
 puts $summary [format "hold_wns_ps        %.1f" $hold]
+foreach corner {slow fast} {
+  lassign [worst_slew $corner] pin limit slew
+  puts $summary [format "slew_%s_ps       %.1f of %.1f at %s" $corner $slew $limit $pin]
+}
 close $summary
 
 # PICTURE

@@ -318,6 +318,9 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+source $::env(FLOW_LIB)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # REPAIR
 # Every input port's registers need hold delay of about the derates on the
 # clock latency, which takes more buffers than the default share.
