@@ -346,6 +346,14 @@ whole word when byte 3 is written; the refusal of a word is reported on byte
 3. A read of byte 0 takes a snapshot of the whole word, which bytes 1 to 3
 return; an unknown address is reported on byte 0 and on bytes 1 to 3.
 
+A partial access is served from the same registers. The staging register keeps
+the bytes last written to it, whatever their word, and reset clears it. A
+write of byte 3 alone therefore commits in bytes 0 to 2 the values last
+staged, with zeros for a byte not written since reset. A read of byte 1, 2 or
+3 alone returns the snapshot of the last byte-0 read, whatever its word, with
+that read's error flag, and 0 without an error when there was none since
+reset.
+
 Registers
 ---------
 

@@ -53,11 +53,15 @@ module alb_regbus_slave (
   end
 
   // WRITE STAGING
+  // The staged bytes are reset, so that a write of byte 3 alone right after
+  // reset commits zeros in bytes 0 to 2 rather than power-up content.
   reg [23:0] staged;
   reg        write_pending;
 
   always @(posedge clk) begin
-    if (data_beat) begin
+    if (rst) begin
+      staged <= 24'd0;
+    end else if (data_beat) begin
       case (command_addr[1:0])
         2'd0: staged[7:0]   <= req_data_q;
         2'd1: staged[15:8]  <= req_data_q;
@@ -92,7 +96,10 @@ module alb_regbus_slave (
   assign word_read_addr = req_data_q[6:2];
 
   always @(posedge clk) begin
-    if (read_beat && req_data_q[1:0] == 2'd0) begin
+    if (rst) begin
+      snapshot       <= 24'd0;
+      snapshot_error <= 1'b0;
+    end else if (read_beat && req_data_q[1:0] == 2'd0) begin
       snapshot       <= word_read_data[31:8];
       snapshot_error <= word_read_error;
     end
