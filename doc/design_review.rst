@@ -13,7 +13,9 @@ Findings 12 to 15 were found later by reading the plan and the requirements
 against each other. Nothing had been run when they were found. Each was fixed
 in the specification. Finding 16 came from the bench's random run at seeds
 other than the one that sign-off uses, and was fixed in the specification and
-the RTL. Later changes to the architecture get the same review.
+the RTL. Finding 17 concerns the sweep's retry in the monitor banks and was
+fixed in the specification and the RTL after the freeze. Later changes to the
+architecture get the same review.
 
 Sections named in the table are those of the Kaposvar-ALB slice
 specification. Bench runs are named as in the testbench. The status gives the result and the run that made it, or what has not been
@@ -207,6 +209,23 @@ Findings
        urgent rows meanwhile (Metric stream).
      - Run random at seeds 1 to 10
      - passed on RTL (random run at seeds 1 to 60, commit 2e48716)
+   * - 17
+     - A bank retried only the first sweep change that it dropped in a pass.
+       Word 4k+2 took the stage in cycle 6 with a death, so the death of word
+       4k+3 in cycle 0 was dropped, after a stale mark earlier in the pass
+       had taken the retry. On the next pass the other entry of 4k+2 died and
+       the same happened again, so the death of 4k+3 waited a third pass. Each
+       such pass adds 0.43 us to a worst case of 7.93 us against 8 us.
+     - high
+     - Each bank keeps a mark per word in a 256-bit ring that turns with the
+       sweep. A dropped death, a judgement overtaken by an update and a sweep
+       read given up mark the word, and a marked word's change always enters
+       at its next visit. No update is read three cycles before its stage,
+       and a pending word that would hold it out in cycle 0 is written in
+       that cycle in place of the sweep read, whose word is marked in turn
+       (Bank schedule, Dead-path budget).
+     - Runs dead_line and schedule, with deaths judged while the bank is busy
+     - passed on RTL, dead_path_us 7.277
 
 Numbers rechecked
 -----------------
@@ -285,9 +304,14 @@ From the reference time plus ``probe_timeout`` the specification adds:
    * - Step
      - Cycles
      - us at 0.833 ns
-   * - Sweep sees the timeout (two passes, two monitor ticks)
+   * - Sweep writes the timeout (first visit within one pass and two monitor
+       ticks, then at most one pass late)
      - 1,152
      - 0.96
+   * - Two non-urgent rows ahead of the first urgent row, drained at one per
+       126 cycles
+     - 252
+     - 0.21
    * - 64 urgent rows drained by the lanes at one per 126 cycles
      - 8,064
      - 6.72
@@ -295,13 +319,42 @@ From the reference time plus ``probe_timeout`` the specification adds:
      - under 50
      - 0.04
    * - Total
-     - 9,266
-     - 7.72
+     - 9,518
+     - 7.93
 
-This is within the 8 us that the requirements allow. The sum does not count
-rows already queued ahead of the first urgent row: two complete rows in the
-lane's buffer and up to two rows already started in the top's stages and the
-monitor's output register. The last urgent row then waits up to two more
-drains (252 cycles, 0.21 us), which gives 7.93 us. That is still within
-8 us, but with 0.07 us left, so the dead_line run at 64-byte line rate is the
-measure that counts.
+This is within the 8 us that the requirements allow, with 0.07 us left, so the
+dead_line run at 64-byte line rate is the measure that counts. The two rows
+ahead are one whole row in the top's four beat registers and one started in
+the monitor's two. The two complete rows in the lane's buffer are already
+visible to descriptors and do not count.
+
+One more pass (512 cycles, 0.43 us) would break the bound, so the sweep term
+must hold however many changes a bank drops in a pass (finding 17). In a
+frame of eight cycles, words 4k to 4k+3 have their stages in cycles 2, 4, 6
+and 0 of the next frame, and the pending word is written in cycles 1, 3 and
+5. The argument runs over one bank:
+
+* Cycle 1 always writes the pending word, and no update is in the stage then.
+  The stage is free in cycle 2 and no update overtakes a judgement there, so
+  the word read in cycle 0 is never dropped with a death, nor overtaken.
+* For a marked word whose stage is in cycle 4 or 6, no update is read three
+  cycles before, so none is in the stage in cycle 3 or 5. Any pending word is
+  written in that cycle and nothing new becomes pending, so the stage is free
+  for the marked word and its judgement is not overtaken.
+* For a marked word whose stage is in cycle 0, no update is read in cycle 5,
+  so none is in the stage in cycle 7. A word still pending in cycle 0 could
+  not be written in cycle 7, which belongs to the stream, so it is written in
+  cycle 0 in place of the sweep read.
+* The word whose read is given up has its stage in cycle 2, so by the first
+  point it is marked only in this way, when the word before it is marked.
+  That word's change goes in at this visit, so it is not marked on the next
+  pass, and the same read is never given up on two passes in a row.
+
+A marked word's change is urgent, so it enters at the visit after the one
+that dropped it. A change that only marks entries stale still gives way to
+waiting updates and is not bounded this way. Bounding it too would take up to
+256 writes per bank in the pass after a mass stale marking, against 192 write
+cycles a pass, and stop the update queues for that pass. A late stale mark
+matters only once the entry's age wraps at 4,096 ticks, since an issue
+restarts the timer of an entry older than one round whether or not it is
+marked.

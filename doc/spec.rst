@@ -69,9 +69,11 @@ reset in the same cycle, three cycles after the pin.
 Reset clears every control register: valid bits, state machines, counters,
 pointers, the lane's 256 set-valid and 64 row-valid flags, the lane's rate
 estimators, time counters and registers, the monitor's queues, urgent flags,
-queue codes and registers, and the top's decoder, broadcast and register-bus
-state. It does not clear the SRAMs or datapath registers whose contents are
-qualified by a cleared valid bit.
+queue codes and registers, the top's decoder, broadcast and register-bus
+state, and the staging register and read snapshot of every register-bus end
+point. It does not clear the SRAMs or datapath registers whose contents are
+qualified by a cleared valid bit. The monitor's sweep marks are cleared by the
+initialization pass that follows the reset.
 
 While its logic is in reset:
 
@@ -104,7 +106,7 @@ The design has full scan. Flops are replaced by scan flops after floorplan
 and stitched by placement into chains of at most 800 flops. Each partition
 brings its own chains to slice ports: a lane has six chains
 (``scan_in[5:0]``), the monitor six and the top four, so the slice has
-``scan_in[33:0]`` and ``scan_out[33:0]``. The monitor's 3,600 flops need six
+``scan_in[33:0]`` and ``scan_out[33:0]``. The monitor's 4,600 flops need six
 chains of at most 800.
 
 .. list-table::
@@ -440,9 +442,10 @@ of the sweep:
 * a path with no probe outstanding whose age exceeds one probe round is
   marked stale.
 
-A stalled request port therefore kills no path. A sweep change that cannot
-enter its bank's read-modify-write stage in that cycle is retried on the next
-pass, so a timeout is seen within two passes (1,024 cycles).
+A stalled request port therefore kills no path. A change that sets a dead
+flag is written at the word's first visit or at its next one, however many
+changes the bank drops in a pass (Bank schedule), so a timeout is seen within
+two passes (1,024 cycles).
 
 Configuration rule
 ~~~~~~~~~~~~~~~~~~
@@ -507,14 +510,36 @@ result is written or becomes the pending word, so none is lost. A bank has one
 update in flight, which is why the update terms can be formed a cycle ahead.
 A sweep change enters the stage only when the stage is empty or holds the same
 word, and when at least one of these holds: it sets a dead flag, the bank's
-queue is empty, or it is the bank's retried word. Otherwise it is dropped and
-the bank records the first dropped word of the pass. Only that first word is
-protected on the next pass, so a second dropped change in the same bank and
-pass (a stale mark counts too) can wait longer than two passes; the dead-path
-budget below assumes at most one such drop. On the next pass the bank reads no update in the
-five cycles before that word's stage, so the retried change gets in. A sweep
-judgement sees the updates that reached the stage before its read; a reply
-still queued then clears the dead flag a few cycles later.
+queue is empty, or the word is marked. Otherwise it is dropped. A change that
+only marks entries stale therefore gives way to waiting updates and is found
+again on a later pass. A sweep judgement sees the updates that reached the
+stage before its read; a reply still queued then clears the dead flag a few
+cycles later.
+
+Each bank keeps one mark per word in a 256-bit ring that turns at every sweep
+read slot, so the marks of the word in the stage and of the next word to be
+read are at fixed bits. A word is marked when
+
+* its change sets a dead flag and is dropped;
+* an update of the same word is in the stage in the cycle before the word's
+  judgement, which is then not used;
+* its sweep read is given up for an early write (below).
+
+The word's next visit clears its mark. The ring has no reset. Initialization
+turns it 256 times with zeros coming in, which clears it. Two rules let a
+marked word's change into the stage at that visit:
+
+* The bank reads no update in the odd cycle three cycles before a marked
+  word's stage. No update of another word is then held in the stage, and none
+  overtakes the judgement.
+* A change taken in cycle 6 can only be written in cycle 1, so it would keep
+  a marked word out of the stage in cycle 0. In that case the pending word is
+  written in cycle 0 in place of the sweep read, and the word not read is
+  marked. That word's stage is in cycle 2, where the stage is always free
+  because cycle 1 always writes the pending word.
+
+Every change that sets a dead flag is therefore written at the word's first
+visit after the timeout or one pass later.
 
 Initialization sets the reference time of every entry to the tick of cycle
 256, the first cycle after the pass. One probe round in ticks is
@@ -548,15 +573,17 @@ Dead-path budget
 
 A path that stops replying is timed out from its reference time plus
 ``probe_timeout``. The sweep sees the timeout within one pass plus two ticks
-(640 cycles, 0.53 us), or one pass later when the change had to be retried.
-When the path dies for every destination, 64 urgent rows follow. A lane makes
-room for a new row each time it writes a pending row to its table, one row per
-126 cycles at line rate, and a row is visible to descriptors as soon as it is
-pending. One non-urgent row already in the top's buffers goes first, so the
-last urgent row is visible after at most 65 x 126 = 8,190 cycles (6.83 us).
-The distribution and lane pipelines add under 50 cycles (0.04 us). The total
-is 7.40 us of the 8 us allowed after the timeout, and 7.83 us with a retried
-sweep change. The bench's dead-path figure counts from the reference time plus
+(640 cycles, 0.53 us), and writes it then or one pass later (1,152 cycles,
+0.96 us), whatever the number of changes dropped in that pass. When the path
+dies for every destination, 64 urgent rows follow. A lane makes room for a new
+row each time it writes a pending row to its table, one row per 126 cycles at
+line rate, and a row is visible to descriptors as soon as it is pending. Up
+to two non-urgent rows go first, one whole row in the top's four beat
+registers and one started in the monitor's two. The last urgent row is visible
+after at most 66 x 126 = 8,316 cycles (6.93 us). The distribution and lane
+pipelines add under 50 cycles (0.04 us). The total is 7.50 us of the 8 us
+allowed after the timeout, and 7.93 us when the sweep writes the change one
+pass late. The bench's dead-path figure counts from the reference time plus
 ``probe_timeout``, which is the last reply, or the restarted time for a path
 that had no probe outstanding, or the end of initialization.
 
@@ -644,6 +671,17 @@ Changes after the freeze:
   partition's ``cfg_req_data`` across the band, against the two stages a link
   that this specification gives. Function is unchanged; the slice's
   equivalence check compares the new netlist with the RTL.
+* Each monitor bank keeps a sweep mark per word (Bank schedule) in place of
+  a single retry address. Only the first sweep change dropped in a pass was
+  retried, so a second change dropped in the same bank and pass, even after a
+  drop that only marked an entry stale, could wait three passes or more and
+  break the dead-path bound (finding 17 of the Kaposvar-ALB design review).
+  The marks take 1,024 flops of the monitor, in place of 40.
+* Every register-bus end point resets its staging register and its read
+  snapshot. A write of byte 3 alone right after reset committed whatever the
+  staging register held at power-up, and a read of byte 1, 2 or 3 before any
+  read of byte 0 returned the snapshot's power-up content. The interface
+  document gives the outcome of such accesses.
 
 .. list-table::
    :header-rows: 1

@@ -101,9 +101,7 @@ module alb_monitor_bank (
   reg  [1:0]  sweep_dead;
   reg  [1:0]  sweep_stale;
   reg         sweep_overtaken;
-  reg         retry_valid;
-  reg  [7:0]  retry_addr;
-  reg         reserve;
+  reg [255:0] retry_marks;
 
   wire stage_op    = stage_kind == READ_OP;
   wire stage_sweep = stage_kind == READ_SWEEP;
@@ -115,9 +113,22 @@ module alb_monitor_bank (
   wire odd_slot   = frame[0];
   wire last_slot  = frame == 3'd7;
   wire write_slot = running && odd_slot && !last_slot;
-  wire sweep_read = running && !odd_slot;
+  wire sweep_slot = running && !odd_slot;
 
-  wire write_pending = write_slot && pending_valid && !(stage_op && pending_match);
+  // A change taken in cycle 6 is written only in cycle 1, so it would keep a
+  // marked word out of the stage in cycle 0. The pending word is then written
+  // in cycle 0 instead of the sweep read, and the word not read is marked.
+  wire stage_marked = retry_marks[255];
+  wire early_write  = sweep_slot && frame == 3'd0 && stage_sweep && stage_marked &&
+                      pending_valid && !pending_match;
+  wire sweep_read   = sweep_slot && !early_write;
+
+  // In an odd cycle bit 0 is the mark of the word whose stage comes three
+  // cycles later. No update is read then, so that none holds the stage from
+  // that word or overtakes its judgement.
+  wire reserve = retry_marks[0];
+
+  wire write_pending = early_write || (write_slot && pending_valid && !(stage_op && pending_match));
   wire write_direct  = write_slot && stage_op && (!pending_valid || pending_match);
   wire any_write     = write_pending || write_direct;
   wire op_read       = write_slot && !any_write && head_valid && !reserve;
@@ -202,18 +213,17 @@ module alb_monitor_bank (
   // A sweep change enters only an empty stage or one holding the same word.
   // A change that marks only stale entries also gives way to waiting updates,
   // so that the mass marking after a short round cannot starve the queue. A
-  // judgement overtaken by an update of the same word is not used. A refused
-  // change is dropped and found again on the next pass.
+  // judgement overtaken by an update of the same word is not used.
   wire [1:0] dead_before = {word[33], word[1]};
   wire [1:0] dead_sweep  = {sweep_word[33], sweep_word[1]};
   wire [1:0] dead_new    = dead_sweep & ~dead_before;
-  wire       retry_hit   = stage_sweep && retry_valid && retry_addr == stage_addr;
 
   wire sweep_change = stage_sweep && !sweep_overtaken &&
                       (sweep_word[33:32] != word[33:32] || sweep_word[1:0] != word[1:0]);
-  wire sweep_urgent = dead_new != 2'd0 || retry_hit || !head_valid;
-  wire sweep_accept = sweep_change && sweep_urgent && (!pending_valid || pending_match);
+  wire sweep_urgent = dead_new != 2'd0 || stage_marked || !head_valid;
+  wire sweep_accept = sweep_change && sweep_urgent && (!pending_valid || pending_match || early_write);
   wire sweep_block  = sweep_change && !sweep_accept;
+  wire sweep_missed = stage_sweep && (sweep_overtaken || (sweep_block && dead_new != 2'd0));
 
   // An update reaching the stage in cycle 7 cannot be written there. It waits
   // in the stage if that is free, and is read again later if it is not.
@@ -316,24 +326,19 @@ module alb_monitor_bank (
   end
 
   // SWEEP RETRY
-  // The first blocked sweep change of a pass is remembered. On the next pass
-  // no update is read in the five cycles before that word's sweep stage, so
-  // the stage is free for it unless another sweep change holds it.
-  wire [8:0] retry_ahead = {retry_addr, 1'b0} + 9'd1 - pass_phase;
+  // One mark per word, in a ring that turns at every sweep slot, with the
+  // word in the stage at bit 255 and the next word to be read at bit 0. A
+  // dropped death, an overtaken judgement or a read given up to an early
+  // write marks the word, and its next visit takes the change and clears the
+  // mark. The ring has no reset, because initialization turns it 256 times
+  // with zeros coming in.
+  wire ring_step  = init_active || sweep_slot;
+  wire ring_stage = sweep_missed || (!stage_sweep && retry_marks[255]);
+  wire ring_tail  = (running && retry_marks[0]) || early_write;
 
   always @(posedge clk) begin
-    if (rst) begin
-      retry_valid <= 1'b0;
-      reserve     <= 1'b0;
-    end else begin
-      reserve <= retry_valid && retry_ahead >= 9'd1 && retry_ahead <= 9'd5;
-      if (sweep_block && (!retry_valid || retry_hit)) begin
-        retry_valid <= 1'b1;
-        retry_addr  <= stage_addr;
-      end else if (retry_hit) begin
-        retry_valid <= 1'b0;
-      end
-    end
+    if (ring_step)
+      retry_marks <= {ring_tail, ring_stage, retry_marks[254:1]};
   end
 
 endmodule
