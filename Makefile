@@ -82,3 +82,17 @@ signoff:
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# HAND-OFF
+# Views of every level from its final routed database, each read back once
+# (scripts/handoff/handoff.mk). Every tool session runs on one thread, so
+# HANDOFF_JOBS is also the thread count.
+HANDOFF_JOBS ?= 4
+.PHONY: handoff handoff-selftest
+handoff:
+	$(MAKE) -j$(HANDOFF_JOBS) -f scripts/handoff/handoff.mk
+
+# The read-back checks on intact and damaged views of a small case, which
+# needs no layout
+handoff-selftest:
+	scripts/handoff/damaged_views.sh

@@ -1,0 +1,158 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# Each read-back check must pass on an intact view and reject a damaged copy.
+# With no argument the checks run on the small case in tests/cases/handoff,
+# which needs no layout. Given a level's hand-off folder (build/handoff/LEVEL)
+# they run on its views, and also on damaged parasitics, constraints and GDS.
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$repo"
+work=$(mktemp -d "${TMPDIR:-/tmp}/damaged_views.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+OPENROAD="openroad -no_splash -no_init -threads 1 -exit"
+STA="sta -no_splash -threads 1 -exit"
+
+# INTACT VIEWS
+# The small case gets its timing model here, written as the hand-off writes
+# the levels' models.
+if [ -z "${1:-}" ]; then
+  level=handoff_case
+  source_folder=$work/case/$level
+  mkdir -p "$source_folder"
+  cp tests/cases/handoff/$level.v tests/cases/handoff/$level.pg.v tests/cases/handoff/$level.lef "$source_folder"
+  cat > "$work/model.tcl" <<'TCL'
+source scripts/handoff/common.tcl
+foreach file [kit_libraries slow] {
+  read_liberty $file
+}
+read_verilog $out/$level.v
+link_design $level
+create_clock -name clk -period 833 [get_ports clk]
+write_timing_model -library_name ${level}_slow $out/${level}_slow.lib
+TCL
+  HANDOFF_DIR=$work/case HANDOFF_LEVEL=$level $STA "$work/model.tcl" > "$work/model.log" 2>&1 \
+    || { tail -n 5 "$work/model.log"; exit 1; }
+else
+  source_folder=$(realpath "$1")
+  level=$(basename "$source_folder")
+fi
+
+# The views are mirrored by links, with the other levels beside them, and one
+# view at a time is replaced by a damaged copy.
+export HANDOFF_DIR=$work/handoff HANDOFF_LEVEL=$level
+folder=$HANDOFF_DIR/$level
+mkdir -p "$folder/work"
+for view in "$source_folder"/*; do
+  [ -f "$view" ] && ln -s "$view" "$folder/$(basename "$view")"
+done
+for other in "$(dirname "$source_folder")"/*; do
+  [ "$other" = "$source_folder" ] || ln -s "$other" "$HANDOFF_DIR/$(basename "$other")"
+done
+
+damage_view() {
+  local view=$1
+  shift
+  rm "$folder/$view"
+  "$@" < "$source_folder/$view" > "$folder/$view"
+}
+
+restore_view() {
+  rm "$folder/$1"
+  ln -s "$source_folder/$1" "$folder/$1"
+}
+
+failed=0
+
+expect_pass() {
+  local name=$1
+  shift
+  if env "$@" > "$work/$name.log" 2>&1; then
+    echo "intact $name: pass"
+  else
+    echo "intact $name: FAIL, the check rejects an intact view"
+    tail -n 5 "$work/$name.log"
+    failed=1
+  fi
+}
+
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  if env "$@" > "$work/$name.log" 2>&1; then
+    echo "damaged $name: FAIL, the check passed"
+    failed=1
+  elif line=$(grep -m1 -E "$pattern" "$work/$name.log"); then
+    echo "damaged $name: rejected: $line"
+  else
+    echo "damaged $name: FAIL, rejected without '$pattern'"
+    tail -n 5 "$work/$name.log"
+    failed=1
+  fi
+}
+
+# LIBERTY AND LEF
+expect_pass liberty HANDOFF_CORNER=slow $STA scripts/handoff/model_check.tcl
+expect_pass abstract $OPENROAD scripts/handoff/lef_check.tcl
+
+size=$(stat -c %s "$source_folder/${level}_slow.lib")
+damage_view ${level}_slow.lib head -c $(( size / 2 ))
+expect_failure truncated_liberty "syntax error" HANDOFF_CORNER=slow $STA scripts/handoff/model_check.tcl
+restore_view ${level}_slow.lib
+
+damage_view ${level}_slow.lib sed '0,/timing_type : setup_rising/s//timing_type : setup_risen/'
+expect_failure misspelt_liberty "unknown timing_type" HANDOFF_CORNER=slow $STA scripts/handoff/model_check.tcl
+restore_view ${level}_slow.lib
+
+damage_view $level.lef sed -E '0,/LAYER (M[0-9]) ;/s//LAYER \10 ;/'
+expect_failure abstract_layer "undefined layer" $OPENROAD scripts/handoff/lef_check.tcl
+restore_view $level.lef
+
+damage_view $level.lef grep -v "USE GROUND"
+expect_failure abstract_ground "needs one GROUND pin" $OPENROAD scripts/handoff/lef_check.tcl
+restore_view $level.lef
+
+size=$(stat -c %s "$source_folder/$level.lef")
+damage_view $level.lef head -c $(( size / 2 ))
+expect_failure truncated_abstract "ODB-0292|syntax" $OPENROAD scripts/handoff/lef_check.tcl
+restore_view $level.lef
+
+# PARASITICS, CONSTRAINTS AND GDS
+if [ -n "${1:-}" ]; then
+  expect_pass timing HANDOFF_MODE=func HANDOFF_CORNER=slow $STA scripts/handoff/timing_check.tcl
+
+  # One net of the parasitics renamed, as if they came from another layout
+  damage_view $level.spef awk 'mapping && !renamed && /^\*[0-9]+ / {$2 = $2 "_moved"; renamed = 1} /^\*NAME_MAP/ {mapping = 1} {print}'
+  expect_failure renamed_net "not found" HANDOFF_MODE=func HANDOFF_CORNER=slow $STA scripts/handoff/timing_check.tcl
+  restore_view $level.spef
+
+  damage_view $level.spef awk '!dropped && /^\*D_NET/ {skipping = 1} skipping && /^\*END/ {skipping = 0; dropped = 1; next} !skipping {print}'
+  expect_failure dropped_net "has loads but no parasitics" HANDOFF_MODE=func HANDOFF_CORNER=slow \
+    $STA scripts/handoff/timing_check.tcl
+  restore_view $level.spef
+
+  damage_view $level.lef sed -E 's/^(\s*SIZE )[0-9.]+/\1 10.0/'
+  expect_failure abstract_size "spans" ${PYTHON_EXE:-python3} scripts/handoff/layout_check.py $level \
+    --gds "$folder/$level.gds" --lef "$folder/$level.lef"
+  restore_view $level.lef
+
+  damage_view ${level}_func.sdc sed '$a source /opt/signoff/sdc.tcl'
+  expect_failure sourced_constraints "matches" HANDOFF_MODE=func HANDOFF_CORNER=slow $STA scripts/handoff/timing_check.tcl
+  restore_view ${level}_func.sdc
+
+  damage_view ${level}_func.sdc sed '0,/^set_output_delay .* -max /{//d}'
+  expect_failure missing_delay "port delays missing" HANDOFF_MODE=func HANDOFF_CORNER=slow \
+    $STA scripts/handoff/timing_check.tcl
+  restore_view ${level}_func.sdc
+
+  damage_view $level.gds head -c 1000000
+  expect_failure truncated_layout "cannot be read" ${PYTHON_EXE:-python3} scripts/handoff/layout_check.py $level \
+    --gds "$folder/$level.gds" --lef "$folder/$level.lef"
+  restore_view $level.gds
+fi
+
+if [ $failed = 0 ]; then
+  echo "damaged views: PASS"
+else
+  echo "damaged views: FAIL"
+fi
+exit $failed

@@ -1,0 +1,84 @@
+source [file join [file dirname [info script]] common.tcl]
+set corner $::env(HANDOFF_CORNER)
+set liberty $out/${level}_$corner.lib
+set netlist $out/$level.v
+
+# MODEL
+quietly liberty {read_liberty $liberty}
+puts "read: $liberty"
+set cell [get_lib_cells -quiet ${level}_$corner/$level]
+if {![llength $cell]} {
+  error "$liberty has no cell ${level}_$corner/$level"
+}
+
+# PINS AGAINST THE NETLIST
+set ports [netlist_ports $netlist]
+set pins {}
+foreach pin [get_lib_pins ${level}_$corner/$level/*] {
+  if {![$pin is_bus]} {
+    dict set pins [get_name $pin] [get_property $pin direction]
+  }
+}
+foreach name [dict keys $ports] {
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [dict get $ports $name]} {
+    error "port $name ([dict get $ports $name]) of $netlist is no such pin of $liberty"
+  }
+}
+if {[dict size $pins] != [dict size $ports]} {
+  error "$liberty has [dict size $pins] pins, $netlist [dict size $ports] ports"
+}
+
+# ARCS
+set roles {}
+set timed {}
+foreach arcs [$cell timing_arc_sets] {
+  dict incr roles [$arcs role]
+  dict set timed [get_name [$arcs to]] 1
+}
+foreach role {setup hold {Reg Clk to Q} {min clock tree path} {max clock tree path}} {
+  if {![dict exists $roles $role]} {
+    error "$liberty has no $role arc"
+  }
+}
+set untimed {}
+foreach name [dict keys $ports] {
+  if {![dict exists $timed $name]} {
+    lappend untimed $name
+  }
+}
+
+# WRAPPER
+# One instance of the model with every pin on a port of the wrapper, timed
+# at the functional period
+set declarations {}
+set connections {}
+set stream [open $netlist]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*(input|output)\s+(?:\[\d+:\d+\]\s+)?([^\s;]+)\s*;} $line -> direction name]} {
+    lappend declarations [string trim $line]
+    lappend connections ".$name\($name\)"
+  }
+}
+close $stream
+set wrapper $work/wrapper_$corner.v
+set stream [open $wrapper w]
+puts $stream "module handoff_wrapper ([join [lmap connection $connections {regsub {^\.(\S+)\(.*$} $connection {\1}}] {, }]);"
+puts $stream "  [join $declarations "\n  "]"
+puts $stream "  $level u_block ([join $connections {, }]);"
+puts $stream "endmodule"
+close $stream
+quietly wrapper {read_verilog $wrapper}
+quietly link {link_design handoff_wrapper}
+create_clock -name clk -period 833 [get_ports clk]
+set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
+set_output_delay 0 -clock clk [all_outputs]
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
+  error "no path through the model: setup $setup, hold $hold"
+}
+puts [format "RESULT %s %s model: %d pins, %d setup, %d hold, %d clock-to-output arcs, %d pins without an arc%s" \
+  $level $corner [dict size $pins] [dict get $roles setup] [dict get $roles hold] [dict get $roles {Reg Clk to Q}] \
+  [llength $untimed] [expr {[llength $untimed] ? " ([lindex $untimed 0] first)" : ""}]]
