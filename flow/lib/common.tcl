@@ -170,11 +170,14 @@ proc expect_all_pins_placed {} {
 }
 
 # Worst slew against its limit at one corner: {pin limit slew}, times in ps
+# The report is caught in global names, since with_output_to_variable does not
+# set a procedure's own variables
 proc worst_slew {corner} {
-  sta::with_output_to_variable report {
-    report_check_types -max_slew -corner $corner -max_count 1 -digits 2
+  set ::worst_slew_corner $corner
+  sta::with_output_to_variable ::worst_slew_report {
+    report_check_types -max_slew -corner $::worst_slew_corner -max_count 1 -digits 2
   }
-  foreach line [split $report "\n"] {
+  foreach line [split $::worst_slew_report "\n"] {
     set words [regsub {\s*\((VIOLATED|MET)\)\s*$} [string trim $line] {}]
     if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$} $words -> pin limit slew slack]} {
       return [list $pin $limit $slew]
