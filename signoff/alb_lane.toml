@@ -93,3 +93,26 @@ mode = "func"
 workload = "test=workload"
 macro_mw.fakeregfile_128x64 = 5.0
 macro_mw.fakeram7_64x256 = 4.0
+
+# REGISTER-BUS END POINTS
+# Partial accesses right after reset reach the end points only at their own
+# ports, because the decoder always sends bytes 0 to 3 of a word in order.
+[[extra_bench]]
+top = "alb_regbus_tb"
+files = [
+  "rtl/alb_sp_256x64.v",
+  "rtl/alb_monitor_update.v",
+  "rtl/alb_monitor_opqueue.v",
+  "rtl/alb_monitor_judge.v",
+  "rtl/alb_monitor_bank.v",
+  "rtl/alb_monitor_lowest.v",
+  "rtl/alb_monitor_prober.v",
+  "rtl/alb_monitor_replies.v",
+  "rtl/alb_monitor_queue_codes.v",
+  "rtl/alb_monitor_stream.v",
+  "rtl/alb_monitor_regs.v",
+  "rtl/alb_monitor.v",
+  "rtl/alb_top_regs.v",
+  "tb/alb_regbus_tb.sv",
+]
+plusargs = ["+test=regbus_reset +verilator+rand+reset+2 +verilator+seed+3 +seed=3", "+test=regbus_reset +seed=4"]

@@ -83,3 +83,26 @@ reason = "the flow swaps in scan flops after floorplan and stitches the chains a
 mode = "func"
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 4.0
+
+# REGISTER-BUS END POINTS
+# Partial accesses right after reset reach the end points only at their own
+# ports, because the decoder always sends bytes 0 to 3 of a word in order.
+[[extra_bench]]
+top = "alb_regbus_tb"
+files = [
+  "rtl/alb_clock_gate.v",
+  "rtl/alb_rf_128x64.v",
+  "rtl/alb_sp_64x256.v",
+  "rtl/alb_lane_ticks.v",
+  "rtl/alb_lane_decision.v",
+  "rtl/alb_lane_flowlet.v",
+  "rtl/alb_lane_cost.v",
+  "rtl/alb_lane_minimum.v",
+  "rtl/alb_lane_rates.v",
+  "rtl/alb_lane_metrics.v",
+  "rtl/alb_lane_regs.v",
+  "rtl/alb_lane.v",
+  "rtl/alb_top_regs.v",
+  "tb/alb_regbus_tb.sv",
+]
+plusargs = ["+test=regbus_reset +verilator+rand+reset+2 +verilator+seed+3 +seed=3", "+test=regbus_reset +seed=4"]

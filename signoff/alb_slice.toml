@@ -114,3 +114,11 @@ workload = "test=workload"
 top = "alb_slice_tb"
 files = ["model/alb_model_pkg.sv", "tb/alb_slice_tb.sv"]
 plusargs = ["+test=random +seed=3", "+test=random +seed=6"]
+
+# REGISTER-BUS END POINTS
+# Partial accesses right after reset reach the end points only at their own
+# ports, because the decoder always sends bytes 0 to 3 of a word in order.
+[[extra_bench]]
+top = "alb_regbus_tb"
+files = ["tb/alb_regbus_tb.sv"]
+plusargs = ["+test=regbus_reset +verilator+rand+reset+2 +verilator+seed+3 +seed=3", "+test=regbus_reset +seed=4"]
