@@ -57,9 +57,9 @@
     "plusargs": [
       "+test=workload",
       "+test=flowlet",
-      "+test=wrap",
       "+test=dead_line",
       "+test=dead_light",
+      "+test=retry_drops",
       "+test=word",
       "+test=schedule",
       "+test=stall",

@@ -84,6 +84,35 @@ mode = "func"
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 4.0
 
+# RUNS BEYOND THE TWELVE
+# The wrap run drives the lanes alone and stays in the lane's own list. Here
+# it counts for coverage and mutants.
+[[extra_bench]]
+top = "alb_slice_tb"
+files = [
+  "rtl/alb_clock_gate.v",
+  "rtl/alb_rf_128x64.v",
+  "rtl/alb_sp_64x256.v",
+  "rtl/alb_lane_ticks.v",
+  "rtl/alb_lane_decision.v",
+  "rtl/alb_lane_flowlet.v",
+  "rtl/alb_lane_cost.v",
+  "rtl/alb_lane_minimum.v",
+  "rtl/alb_lane_rates.v",
+  "rtl/alb_lane_metrics.v",
+  "rtl/alb_lane_regs.v",
+  "rtl/alb_lane.v",
+  "rtl/alb_top_reset.v",
+  "rtl/alb_top_regbus.v",
+  "rtl/alb_top_regs.v",
+  "rtl/alb_top_decoder.v",
+  "rtl/alb_top_broadcast.v",
+  "rtl/alb_slice.v",
+  "model/alb_model_pkg.sv",
+  "tb/alb_slice_tb.sv",
+]
+plusargs = ["+test=wrap"]
+
 # REGISTER-BUS END POINTS
 # Partial accesses right after reset reach the end points only at their own
 # ports, because the decoder always sends bytes 0 to 3 of a word in order.

@@ -115,6 +115,14 @@ top = "alb_slice_tb"
 files = ["model/alb_model_pkg.sv", "tb/alb_slice_tb.sv"]
 plusargs = ["+test=random +seed=3", "+test=random +seed=6"]
 
+# RUNS BEYOND THE TWELVE
+# The wrap run drives the lanes alone and stays in the lane's own list. Here
+# it counts for coverage and mutants.
+[[extra_bench]]
+top = "alb_slice_tb"
+files = ["model/alb_model_pkg.sv", "tb/alb_slice_tb.sv"]
+plusargs = ["+test=wrap"]
+
 # REGISTER-BUS END POINTS
 # Partial accesses right after reset reach the end points only at their own
 # ports, because the decoder always sends bytes 0 to 3 of a word in order.

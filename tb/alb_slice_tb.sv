@@ -2395,6 +2395,81 @@ module alb_slice_tb;
     read_word(8, 7, value);
   endtask
 
+  // Four destinations probed at the shortest interval keep every bank's update
+  // queue busy, while the sweep marks the entries of the other 60 destinations
+  // stale, and a stale mark gives way to a waiting update. Paths 24, 27, 29 and
+  // 30, one in each bank, never reply. Their dead flags meet those dropped
+  // stale marks in the same passes and must still reach the lanes in time. A
+  // miss limit of 15 leaves every death to the timeout.
+  task automatic test_retry_drops();
+    bit [31:0] dead_paths;
+    int        dead_list [$];
+    int        probe_timeout;
+    longint    stop_time;
+    real       worst;
+    int        worst_entry;
+    int        deaths;
+    longint    value;
+    dead_paths = (32'h1 << 24) | (32'h1 << 27) | (32'h1 << 29) | (32'h1 << 30);
+    probe_timeout = 1600;
+    write_word(8, 0, (2 << 20) | (15 << 16) | 4, 0);
+    write_word(8, 1, probe_timeout, 0);
+    write_word(8, 4, 400, 0);
+    for (int p = 0; p < 32; p++) begin
+      tm_rtt[p] = 100 + 3 * p;
+      if (dead_paths[p])
+        dead_list.push_back(p);
+    end
+    for (int d = 0; d < 64; d++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (dead_paths[p])
+          tm_silent_from[d * 32 + p] = 0;
+      end
+    end
+
+    // lane l has one flow per destination on dead path l alone, among 256
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 256; i++) begin
+        flow_hash[l].push_back($urandom);
+        flow_dest[l].push_back(i % 4);
+        flow_cand[l].push_back(i < 4 ? 32'h1 << dead_list[l] : random_mask(0, 31, 4) & ~dead_paths);
+      end
+      gen_mode[l] = 1;
+    end
+    gen_phase = now;
+    write_word(8, 2, 'hF, 0);
+    stop_time = monitor.init_end_max + probe_timeout + 12000;
+    while (now < stop_time)
+      next_cycle();
+    drain();
+
+    worst = -1.0e9;
+    worst_entry = -1;
+    deaths = 0;
+    for (int k = 0; k < 2048; k++) begin
+      if (monitor.state[k] == 2) begin
+        real figure;
+        deaths++;
+        figure = (real'(last_select[k]) - real'(monitor.death_reference_of(k))) * period_ns / 1000.0;
+        if (last_select[k] >= 0 && figure > worst) begin
+          worst = figure;
+          worst_entry = k;
+        end
+      end
+    end
+    if (worst < -1.0e8)
+      worst = 0.0;
+    $display("FIGURE dead_path_us %0.3f", worst);
+    if (worst_entry >= 0)
+      $display("latest dead path: path %0d of destination %0d, selected %0.3f us after its timeout",
+               worst_entry % 32, worst_entry / 32, worst);
+    if (deaths < 16)
+      fail($sformatf("only %0d entries died, expected paths 24, 27, 29 and 30 of destinations 0 to 3", deaths));
+    if (worst > 8.0)
+      fail($sformatf("a dead path was selected %0.3f us after its timeout", worst));
+    read_word(8, 7, value);
+  endtask
+
   // END OF A RUN
   function void finish_run();
     $display("FIGURE latency_cycles %0d", max_latency);
@@ -2521,6 +2596,7 @@ module alb_slice_tb;
       "queue":      test_queue();
       "reset":      test_reset();
       "random":     test_random();
+      "retry_drops": test_retry_drops();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     run_cycles(20);
