@@ -1,4 +1,5 @@
 set repo [file normalize [file join [file dirname [info script]] ../..]]
+source $repo/scripts/load_levels.tcl
 set level $::env(HANDOFF_LEVEL)
 set handoff [file normalize $::env(HANDOFF_DIR)]
 set out $handoff/$level
@@ -48,6 +49,36 @@ proc read_libraries {corners {partition_views 1}} {
       }
     }
   }
+}
+
+# The level as netlists and parasitics, with each partition's read once for
+# each of its instances (scripts/load_levels.tcl), and the model's constraints
+proc read_design {corner} {
+  read_libraries $corner 0
+  set levels [list [list $::level $::out/$::level.v $::out/$::level.spef]]
+  foreach partition $::partitions {
+    lappend levels [list $partition $::handoff/$partition/$partition.v $::handoff/$partition/$partition.spef]
+  }
+  quietly levels {read_levels $levels $corner}
+}
+
+# The shift mode leaves scan_en free and holds nothing constant, so a model
+# written under it keeps the scan arcs as well as the functional ones. The
+# clock port loses its driving cell, which write_timing_model would count
+# into every arc.
+proc model_constraints {model_sdc} {
+  set shift $::out/${::level}_shift.sdc
+  set stream [open $shift]
+  set lines [split [read $stream] \n]
+  close $stream
+  set driver [lsearch -all -regexp $lines {^set_driving_cell .*\[get_ports \{clk\}\]$}]
+  if {[llength $driver] != 1} {
+    error "[llength $driver] driving cells on clk in $shift, expected one"
+  }
+  set stream [open $model_sdc w]
+  puts -nonewline $stream [join [lreplace $lines $driver $driver] \n]
+  close $stream
+  return $model_sdc
 }
 
 # Runs a command and returns what it printed. A warning or an error fails,

@@ -14,13 +14,14 @@ STA="sta -no_splash -threads 1 -exit"
 
 # INTACT VIEWS
 # The small case gets its timing model here, written as the hand-off writes
-# the levels' models.
+# the levels' models, and the arrivals at its output that the model must
+# reproduce, in a session of their own.
 if [ -z "${1:-}" ]; then
   level=handoff_case
   source_folder=$work/case/$level
-  mkdir -p "$source_folder"
+  mkdir -p "$source_folder/work"
   cp tests/cases/handoff/$level.v tests/cases/handoff/$level.pg.v tests/cases/handoff/$level.lef "$source_folder"
-  cat > "$work/model.tcl" <<'TCL'
+  cat > "$work/case.tcl" <<'TCL'
 source scripts/handoff/common.tcl
 foreach file [kit_libraries slow] {
   read_liberty $file
@@ -28,10 +29,23 @@ foreach file [kit_libraries slow] {
 read_verilog $out/$level.v
 link_design $level
 create_clock -name clk -period 833 [get_ports clk]
-write_timing_model -library_name ${level}_slow $out/${level}_slow.lib
+if {$::env(CASE_STEP) eq "model"} {
+  write_timing_model -library_name ${level}_slow $out/${level}_slow.lib
+  exit
+}
+set_output_delay 0 -clock clk [all_outputs]
+set_load -pin_load 1.44 [all_outputs]
+set stream [open $work/arrivals_slow.txt w]
+foreach edge {rise fall} {
+  set path [find_timing_paths -${edge}_to [get_ports data_out] -path_delay max]
+  puts $stream [format "data_out %s %.2f" $edge [expr {[$path data_arrival_time] * 1e12}]]
+}
+close $stream
 TCL
-  HANDOFF_DIR=$work/case HANDOFF_LEVEL=$level $STA "$work/model.tcl" > "$work/model.log" 2>&1 \
-    || { tail -n 5 "$work/model.log"; exit 1; }
+  for step in model arrivals; do
+    CASE_STEP=$step HANDOFF_DIR=$work/case HANDOFF_LEVEL=$level $STA "$work/case.tcl" > "$work/case_$step.log" 2>&1 \
+      || { tail -n 5 "$work/case_$step.log"; exit 1; }
+  done
 else
   source_folder=$(realpath "$1")
   level=$(basename "$source_folder")
@@ -45,6 +59,7 @@ mkdir -p "$folder/work"
 for view in "$source_folder"/*; do
   [ -f "$view" ] && ln -s "$view" "$folder/$(basename "$view")"
 done
+cp "$source_folder"/work/arrivals_*.txt "$folder/work"
 for other in "$(dirname "$source_folder")"/*; do
   [ "$other" = "$source_folder" ] || ln -s "$other" "$HANDOFF_DIR/$(basename "$other")"
 done
@@ -101,6 +116,17 @@ restore_view ${level}_slow.lib
 
 damage_view ${level}_slow.lib sed '0,/timing_type : setup_rising/s//timing_type : setup_risen/'
 expect_failure misspelt_liberty "unknown timing_type" HANDOFF_CORNER=slow $STA scripts/handoff/model_check.tcl
+restore_view ${level}_slow.lib
+
+# Every clock-to-output delay of one arc 5 ps late
+damage_view ${level}_slow.lib awk '/timing_type : rising_edge;/ {armed = 1}
+  armed && !done && /values\("/ {
+    split($0, parts, "\""); count = split(parts[2], numbers, ","); row = ""
+    for (i = 1; i <= count; i++) row = row (i > 1 ? "," : "") sprintf("%.5f", numbers[i] + 5)
+    $0 = parts[1] "\"" row "\"" parts[3]; done = 1
+  }
+  {print}'
+expect_failure shifted_arc "differs from the netlist" HANDOFF_CORNER=slow $STA scripts/handoff/model_check.tcl
 restore_view ${level}_slow.lib
 
 damage_view $level.lef sed -E '0,/LAYER (M[0-9]) ;/s//LAYER \10 ;/'

@@ -68,8 +68,15 @@ $(H)/$(1)/work/timing_$(mode)_$(corner).pass: $(H)/$(1)/$(1)_$(mode).sdc $(forea
 	touch $$@
 ))
 
+# The netlist's clock-to-output arrivals, which each model must reproduce
 $(foreach corner,$(CORNERS),
-$(H)/$(1)/work/model_check_$(corner).pass: $(H)/$(1)/$(1)_$(corner).lib
+$(H)/$(1)/work/arrivals_$(corner).txt: $(H)/$(1)/$(1)_shift.sdc $(H)/$(1)/work/layout.done $(foreach p,$(2),$(H)/$(p)/manifest.txt)
+	$$(call session,$(H)/$(1)/work/arrivals_$(corner).log,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(corner) \
+	  $(STA) scripts/handoff/arrivals.tcl)
+)
+
+$(foreach corner,$(CORNERS),
+$(H)/$(1)/work/model_check_$(corner).pass: $(H)/$(1)/$(1)_$(corner).lib $(H)/$(1)/work/arrivals_$(corner).txt
 	$$(call session,$(H)/$(1)/work/model_check_$(corner).log,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(corner) \
 	  $(STA) scripts/handoff/model_check.tcl)
 	touch $$@

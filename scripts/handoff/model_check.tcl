@@ -49,7 +49,7 @@ foreach name [dict keys $ports] {
 
 # WRAPPER
 # One instance of the model with every pin on a port of the wrapper, timed
-# at the functional period
+# at the functional period with the model's own clock tree
 set declarations {}
 set connections {}
 set stream [open $netlist]
@@ -70,8 +70,10 @@ close $stream
 quietly wrapper {read_verilog $wrapper}
 quietly link {link_design handoff_wrapper}
 create_clock -name clk -period 833 [get_ports clk]
+set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]
+set_load -pin_load 1.44 [all_outputs]
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 set setup [worst_slack -max]
@@ -79,6 +81,33 @@ set hold [worst_slack -min]
 if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e6 || abs($hold) > 1e6} {
   error "no path through the model: setup $setup, hold $hold"
 }
-puts [format "RESULT %s %s model: %d pins, %d setup, %d hold, %d clock-to-output arcs, %d pins without an arc%s" \
+
+# CLOCK-TO-OUTPUT AGAINST THE NETLIST
+# Every output arrival through the model, clock tree included, within 2 ps of
+# the netlist's under the same load
+set reference $work/arrivals_$corner.txt
+set stream [open $reference]
+set compared 0
+set worst 0.0
+while {[gets $stream line] >= 0} {
+  lassign $line name edge expected
+  set path [find_timing_paths -${edge}_to [get_ports $name] -path_delay max]
+  if {![llength $path]} {
+    error "no $edge path to $name through the model, $expected ps in the netlist"
+  }
+  set difference [expr {[$path data_arrival_time] * 1e12 - $expected}]
+  if {abs($difference) > abs($worst)} {
+    set worst $difference
+  }
+  incr compared
+}
+close $stream
+if {!$compared} {
+  error "no arrivals in $reference"
+}
+if {abs($worst) > 2.0} {
+  error [format "clock-to-output through the model differs from the netlist's by up to %.1f ps" $worst]
+}
+puts [format "RESULT %s %s model: %d pins, %d setup, %d hold, %d clock-to-output arcs, %d pins without an arc%s, %d output arrivals, worst %+.1f ps from the netlist" \
   $level $corner [dict size $pins] [dict get $roles setup] [dict get $roles hold] [dict get $roles {Reg Clk to Q}] \
-  [llength $untimed] [expr {[llength $untimed] ? " ([lindex $untimed 0] first)" : ""}]]
+  [llength $untimed] [expr {[llength $untimed] ? " ([lindex $untimed 0] first)" : ""}] $compared $worst]
