@@ -100,4 +100,6 @@ Not checked
 * The lanes are one module, and one of them is tested. The top's end point
   was driven at ``alb_top_regs`` alone, not through its link from the
   decoder.
-* One register per end point was written. The mutants check was not run.
+* One register per end point was written.
+* The mutants checks of the lane and the monitor passed with both runs in
+  their extra benches. The slice's coverage and mutants checks were not run.

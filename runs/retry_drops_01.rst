@@ -132,4 +132,6 @@ Not checked
   fix, 13 of 15 reply timings that we tried (first reply after 40 to 200
   cycles, 1 to 5 cycles more per path) failed, and the run keeps the one
   above.
-* Gate-level simulation and mutants were not run with the new run.
+* Gate-level simulation was not run with the new run. The monitor's mutants
+  check passed with it in the list, in 386 s. The slice's coverage and
+  mutants checks were not run.
