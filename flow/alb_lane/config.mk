@@ -20,3 +20,11 @@ export SCAN_CHAIN_BITS = 0 1 2 3 4 5
 export CLOCK_PORT_NAME = clk
 export CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_PORT_STEP = 40
+
+# SRAM CLOCK
+# The metric table is written from the slots' registers, which sit behind
+# clock gates. Its clock pin joins a leaf that clocks those gates, so it is
+# clocked ahead of its writers. On a register leaf, as the nearest leaf was
+# after the register-bus change, its 256 data inputs took most of the tree
+# step's 2,067 hold buffers (runs/hold_classes_01.rst).
+export SRAM_CLOCK_WITH_GATES = u_metrics.u_table.u_macro

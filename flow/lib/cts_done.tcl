@@ -13,14 +13,25 @@ foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || ![sta::is_clock [sta::find_pin "[$inst getName]/Y"]]} continue
+  set sequential 0
+  set gates 0
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
     if {$load ne $inst && [[$load getMaster] isSequential]} {
-      lappend leaves [list $inst [tree_root $net]]
-      break
+      set sequential 1
+      if {[string match ICG* [[$load getMaster] getName]]} {
+        set gates 1
+      }
     }
   }
+  if {$sequential} {
+    lappend leaves [list $inst [tree_root $net] $gates]
+  }
 }
+
+# SRAMs matching SRAM_CLOCK_WITH_GATES take only leaves that clock the clock
+# gates, since the registers that write them sit behind those gates
+set with_gates [expr {[info exists ::env(SRAM_CLOCK_WITH_GATES)] ? $::env(SRAM_CLOCK_WITH_GATES) : {}}]
 
 set leaf_master ""
 set index 0
@@ -30,9 +41,15 @@ foreach entry $::sram_clock_pins {
   set pin_x [expr {($xl + $xh) / 2}]
   set pin_y [expr {($yl + $yh) / 2}]
   set nearest ""
+  set gated_writer 0
+  foreach pattern $with_gates {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      set gated_writer 1
+    }
+  }
   foreach candidate $leaves {
-    lassign $candidate leaf leaf_root
-    if {$leaf_root ne $root} continue
+    lassign $candidate leaf leaf_root leaf_gates
+    if {$leaf_root ne $root || ($gated_writer && !$leaf_gates)} continue
     lassign [rect_um [$leaf getBBox]] bxl byl bxh byh
     set distance [expr {abs(($bxl + $bxh) / 2 - $pin_x) + abs(($byl + $byh) / 2 - $pin_y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {

@@ -185,15 +185,59 @@ dict for {bit chain} $chains {
     set previous $leaf
   }
 }
-set owner {}
+# Leaves held most firmly by one chain go first. A leaf goes to the chain
+# with most of its flops that still has room under SCAN_CHAIN_LIMIT, else to
+# the next one. A leaf that fits whole nowhere is shared out over the chains
+# with room, those with most of its flops first.
+set limit $::env(SCAN_CHAIN_LIMIT)
+set load {}
+dict for {bit chain} $chains {
+  dict set load $bit 0
+}
+set leaf_flops {}
+dict for {bit chain} $chains {
+  foreach flop [lindex $chain 2] {
+    dict lappend leaf_flops [dict get $leaf_of $flop] $flop
+  }
+}
+set ranked {}
 dict for {leaf counts} $votes {
-  set best ""
-  dict for {bit count} $counts {
-    if {$best eq "" || $count > [lindex $best 1]} {
-      set best [list $bit $count]
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set best [tcl::mathfunc::max {*}[dict values $counts]]
+  lappend ranked [list $leaf [expr {double($best) / $total}] $total]
+}
+set target_of {}
+set split_leaves 0
+foreach entry [lsort -real -decreasing -index 1 [lsort -integer -decreasing -index 2 $ranked]] {
+  lassign $entry leaf share total
+  set choices [lsort -integer -decreasing -stride 2 -index 1 [dict get $votes $leaf]]
+  set chosen ""
+  foreach {bit count} $choices {
+    if {[dict get $load $bit] + $total <= $limit} {
+      set chosen $bit
+      break
     }
   }
-  dict set owner $leaf [lindex $best 0]
+  set flops [dict get $leaf_flops $leaf]
+  if {$chosen ne ""} {
+    foreach flop $flops {
+      dict set target_of $flop $chosen
+    }
+    dict incr load $chosen $total
+    continue
+  }
+  incr split_leaves
+  set order [concat [lmap {bit count} $choices {set bit}] [dict keys $load]]
+  foreach bit $order {
+    while {[llength $flops] && [dict get $load $bit] < $limit} {
+      dict set target_of [lindex $flops 0] $bit
+      set flops [lrange $flops 1 end]
+      dict incr load $bit
+    }
+  }
+  if {[llength $flops]} {
+    error "scan: [llength $flops] flops of $leaf fit in no chain under $limit"
+  }
 }
 
 # REORDER
@@ -234,12 +278,20 @@ set leaf_order {}
 dict for {bit chain} $chains {
   foreach flop [lindex $chain 2] {
     set leaf [dict get $leaf_of $flop]
-    set target [dict get $owner $leaf]
+    set target [dict get $target_of $flop]
     if {$target eq $bit && [lsearch -exact [dict get [dict merge [list $bit {}] $leaf_order] $bit] $leaf] < 0} {
       dict lappend leaf_order $bit $leaf
     }
     dict set members $target $leaf [concat [expr {[dict exists $members $target $leaf] ?
       [dict get $members $target $leaf] : {}}] [list $flop]]
+  }
+}
+# A leaf shared out may reach a chain where it never stood; it goes last there
+dict for {bit groups} $members {
+  foreach leaf [dict keys $groups] {
+    if {[lsearch -exact [dict get [dict merge [list $bit {}] $leaf_order] $bit] $leaf] < 0} {
+      dict lappend leaf_order $bit $leaf
+    }
   }
 }
 
@@ -288,4 +340,4 @@ foreach net [$block getNets] {
     odb::dbNet_destroy $net
   }
 }
-puts "scan: $flop_count flops regrouped by clock leaf into chains of [join $lengths {, }], leaf changes along the chains $crossings_before before and $crossings_after after, [format %.0f $wire_before] um of chain before and [format %.0f $wire_after] um after, $pruned scan buffers removed"
+puts "scan: $flop_count flops regrouped by clock leaf into chains of [join $lengths {, }], $split_leaves leaves shared between chains, leaf changes along the chains $crossings_before before and $crossings_after after, [format %.0f $wire_before] um of chain before and [format %.0f $wire_after] um after, $pruned scan buffers removed"
