@@ -224,8 +224,11 @@ Findings
        and a pending word that would hold it out in cycle 0 is written in
        that cycle in place of the sweep read, whose word is marked in turn
        (Bank schedule, Dead-path budget).
-     - Runs dead_line and schedule, with deaths judged while the bank is busy
-     - passed on RTL, dead_path_us 7.277
+     - Run retry_drops: a dead flag dropped among many stale marks in each
+       bank and pass. Runs dead_line and schedule
+     - retry_drops failed at d254475 (9.919 us, a dead flag refused for 23
+       passes) and passes at 39e6fa8 (0.855 us, one pass late), with
+       dead_line at 7.277 us (retry_drops_01)
 
 Numbers rechecked
 -----------------

@@ -676,12 +676,15 @@ Changes after the freeze:
   retried, so a second change dropped in the same bank and pass, even after a
   drop that only marked an entry stale, could wait three passes or more and
   break the dead-path bound (finding 17 of the Kaposvar-ALB design review).
-  The marks take 1,024 flops of the monitor, in place of 40.
+  The run retry_drops gave 9.919 us before the change and passes since (run
+  record retry_drops_01). The marks take 1,024 flops of the monitor, in place
+  of 40.
 * Every register-bus end point resets its staging register and its read
   snapshot. A write of byte 3 alone right after reset committed whatever the
   staging register held at power-up, and a read of byte 1, 2 or 3 before any
-  read of byte 0 returned the snapshot's power-up content. The interface
-  document gives the outcome of such accesses.
+  read of byte 0 returned the snapshot's power-up content (run record
+  regbus_reset_01). The interface document gives the outcome of such
+  accesses.
 
 .. list-table::
    :header-rows: 1
