@@ -1,10 +1,9 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# Each read-back check must pass on an intact view and reject a damaged copy.
-# With no argument the checks run on the small case in tests/cases/handoff,
-# which needs no layout. Given a level's hand-off folder (build/handoff/LEVEL)
-# they run on its views, and also on damaged parasitics, constraints and GDS.
+# usage: damaged_views.sh [build/handoff/LEVEL]
+# Without a folder the checks run on the small case in tests/cases/handoff,
+# which needs no layout.
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$repo"
 work=$(mktemp -d "${TMPDIR:-/tmp}/damaged_views.XXXXXX")
@@ -137,6 +136,14 @@ damage_view $level.lef grep -v "USE GROUND"
 expect_failure abstract_ground "needs one GROUND pin" $OPENROAD scripts/handoff/lef_check.tcl
 restore_view $level.lef
 
+damage_view $level.lef awk '/^  PIN / && !dropped {skipping = 1} skipping && /^  END / {skipping = 0; dropped = 1; next} !skipping {print}'
+expect_failure missing_pin "has no pin in" $OPENROAD scripts/handoff/lef_check.tcl
+restore_view $level.lef
+
+damage_view $level.pg.v sed '0,/\.VSS(VSS)/s//.VSS()/'
+expect_failure unconnected_supply "is not connected" $OPENROAD scripts/handoff/lef_check.tcl
+restore_view $level.pg.v
+
 size=$(stat -c %s "$source_folder/$level.lef")
 damage_view $level.lef head -c $(( size / 2 ))
 expect_failure truncated_abstract "ODB-0292|syntax" $OPENROAD scripts/handoff/lef_check.tcl
@@ -163,6 +170,11 @@ if [ -n "${1:-}" ]; then
 
   damage_view ${level}_func.sdc sed '$a source /opt/signoff/sdc.tcl'
   expect_failure sourced_constraints "matches" HANDOFF_MODE=func HANDOFF_CORNER=slow $STA scripts/handoff/timing_check.tcl
+  restore_view ${level}_func.sdc
+
+  damage_view ${level}_func.sdc sed '/^create_clock /d'
+  expect_failure clockless_constraints "Warning|Error" HANDOFF_MODE=func HANDOFF_CORNER=slow \
+    $STA scripts/handoff/timing_check.tcl
   restore_view ${level}_func.sdc
 
   damage_view ${level}_func.sdc sed '0,/^set_output_delay .* -max /{//d}'

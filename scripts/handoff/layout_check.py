@@ -74,9 +74,10 @@ for entry in args.partition:
         fail(f"no cell {name} in both {args.gds} and {path}")
     merged = signature(layout, layout.cell(name))
     alone = signature(own, own.cell(name))
-    if merged != alone:
-        fail(f"{name} in {args.gds} differs from {path}: {merged[1:]} against {alone[1:]}")
     shapes = sum(merged[0].values())
+    if merged != alone:
+        fail(f"{name} in {args.gds} differs from {path}: {shapes} shapes and {merged[1]} instances "
+             f"against {sum(alone[0].values())} and {alone[1]}")
     print(f"RESULT {args.level} holds {name} as in {path.split('/')[-1]}: {shapes} shapes on {len(merged[0])} layers, {merged[1]} instances")
 
 print(f"RESULT {args.level} layout: {layout.cells()} cells, top {args.level} {width} x {height} um, "
