@@ -101,5 +101,6 @@ Not checked
   was driven at ``alb_top_regs`` alone, not through its link from the
   decoder.
 * One register per end point was written.
-* The mutants checks of the lane and the monitor passed with both runs in
-  their extra benches. The slice's coverage and mutants checks were not run.
+* The mutants checks of all three levels passed with both runs in their
+  extra benches, and so did the coverage checks of the monitor and the
+  slice. The lane's coverage check was not run.

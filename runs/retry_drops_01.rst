@@ -132,6 +132,5 @@ Not checked
   fix, 13 of 15 reply timings that we tried (first reply after 40 to 200
   cycles, 1 to 5 cycles more per path) failed, and the run keeps the one
   above.
-* Gate-level simulation was not run with the new run. The monitor's mutants
-  check passed with it in the list, in 386 s. The slice's coverage and
-  mutants checks were not run.
+* Gate-level simulation was not run with the new run. The coverage and
+  mutants checks of the monitor and the slice passed with it in their lists.
