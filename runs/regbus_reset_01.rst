@@ -30,9 +30,9 @@ no random start to find a fault, so the second run starts from zeros
 (``+seed=4``).
 
 Both runs are an extra bench at every level (``[[extra_bench]]`` in the three
-sign-off configurations), because the design's bench is the slice bench and
-its list already holds twelve runs. They count in the coverage and mutants
-checks.
+sign-off configurations), because the design's bench at every level is the
+slice bench, which reaches the end points only through the decoder. They
+count in the coverage and mutants checks.
 
 Before the fix
 --------------
