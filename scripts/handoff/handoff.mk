@@ -5,6 +5,10 @@ HANDOFF_DIR ?= build/handoff
 PYTHON_EXE  ?= python3
 export HANDOFF_DIR
 
+# The commit at the start, since others may commit during the run
+HANDOFF_COMMIT := $(shell git rev-parse HEAD)
+export HANDOFF_COMMIT
+
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME is not set)
 endif

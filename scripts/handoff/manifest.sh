@@ -32,7 +32,7 @@ changes=$(cd "$repo" && git status --porcelain -- constraints/$level.sdc scripts
 {
   echo "level     $level"
   echo "run       ${HANDOFF_RUN:-unnamed}, $(date -u '+%Y-%m-%d %H:%M') UTC on $(hostname)"
-  echo "commit    $(cd "$repo" && git rev-parse HEAD)${changes:+ with local changes in $changes}"
+  echo "commit    ${HANDOFF_COMMIT:?}${changes:+ with local changes in $changes}"
   echo "database  $(awk '/6_final.odb$/ {print $1}' "$folder/work/inputs.sha256")  $results/6_final.odb"
   echo "layout    $(awk '/6_final.gds$/ {print $1}' "$folder/work/inputs.sha256")  $results/6_final.gds"
   echo
