@@ -14,32 +14,57 @@ specification's targets and first estimates.
 Hand-off
 --------
 
-We hand over one set of views per level. ``make handoff`` will build them
-from the final routed databases into ``build/handoff/<level>/`` (``alb_lane``,
-``alb_monitor``, ``alb_slice``). None of them has been built yet.
+We hand over one set of views per level. ``make handoff`` builds them from
+the final routed databases into ``build/handoff/<level>/`` (``alb_lane``,
+``alb_monitor``, ``alb_slice``), reads every one of them back, and writes a
+manifest with each file's size and SHA-256, the run and the commit. It takes
+about six minutes on four threads and reruns only when the content of a
+database, a constraint file or a hand-off script has changed. Run handoff_01
+records the first hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Contents
+     - Files
      - Levels
-   * - Partition abstracts
-     - LEF and Liberty timing model
-     - ``alb_lane``, ``alb_monitor``
-   * - Partition layout
-     - GDS
-     - ``alb_lane``, ``alb_monitor``
-   * - Assembled slice
-     - GDS, LEF, Liberty, Verilog netlist and SPEF
-     - ``alb_slice``
+   * - Layout
+     - ``<level>.gds``. The slice's GDS holds both partitions' layouts.
+     - every level
+   * - Abstract
+     - ``<level>.lef``, with signal pins, obstructions and the ``VDD`` and
+       ``VSS`` pins, on M5 and M6 for a partition and on M9 for the slice
+     - every level
+   * - Timing model
+     - ``<level>_slow.lib``, ``_typical.lib`` and ``_fast.lib``
+     - every level
+   * - Netlist
+     - ``<level>.v`` without supplies, ``<level>.pg.v`` with supplies and
+       every fill, decap and tap cell
+     - every level
+   * - Parasitics
+     - ``<level>.spef``, from the platform's single extraction corner
+     - every level
    * - Constraint sets
-     - One SDC per mode, ``func`` and ``shift``
+     - ``<level>_func.sdc`` and ``<level>_shift.sdc``
      - every level
    * - Budget table
-     - Port budgets of both partitions at RTL freeze and after the one
-       rebudget of the lane, with the slack of each lane placement
+     - ``budgets.rst``: port budgets of both partitions at RTL freeze and
+       after the one rebudget of the lane, with the slack of each lane
+       placement
      - ``alb_lane``, ``alb_monitor``
+
+The SDCs stand alone. Times are in ps and loads in fF, and every port delay is
+a plain number counted from the clock pin of one register, given with
+``-reference_pin``. That register is the one nearest the mean clock arrival
+at all three corners, where sign-off picks one for each corner, so slack
+read with these files can differ from sign-off's by a few ps. The Liberty
+models carry no derate. The chip's own OCV applies to them, and the 10% that
+the SRAMs get inside the partitions is not in them. Each model reproduces the
+clock-to-output arrivals of its netlist within 2 ps. The slice's model is
+written over the partitions' netlists and parasitics, not over their models.
+The SRAMs have no layout in the kit, so their cells in the GDS are empty and
+only their abstracts stand for them.
 
 The budget table is doc/budgets.rst, with the lane's rebudget after the
 first flat timing, and is copied into the hand-off. The lane's constraints
