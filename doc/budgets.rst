@@ -8,10 +8,13 @@ delay counted from the mean clock arrival at the registers, with a BUFx4
 driver on inputs and the stated load on outputs. In shift mode every port
 gets 4 ns of the 10 ns period.
 
-These were set at RTL freeze. The lane was rebudgeted once from the worst
-context at each port across its four placements after the first flat timing;
-the last section records the old and new budgets with the slack in each
-placement, and the lane's budgets have been frozen since.
+These were set at RTL freeze, and two groups have changed since, each once.
+The monitor's scan pins were raised after slice_final_03 missed a scan output
+(Derivation), and the monitor was rebuilt with them in monitor_final_04. The
+lane was rebudgeted once from the worst context at each port across its four
+placements after the first flat timing. The last section records its old and
+new budgets with the slack in each placement. The lane was rebuilt with them
+in lane_final_03, and its budgets have been frozen since.
 
 Lane
 ----
@@ -42,7 +45,7 @@ Lane
    * - ``mtr_ready``, ``cfg_rsp_*`` outputs
      - south
      - registers of the top in the band
-     - 415 (350 until the rebudget below)
+     - 415 since lane_final_03 (350 at RTL freeze)
      - 10
 
 Monitor
@@ -69,7 +72,7 @@ Monitor
    * - ``scan_in*``, ``scan_out*``
      - north, west end
      - the slice's west scan pins, through 75 um of top wire
-     - 550 (350 at RTL freeze)
+     - 550 since monitor_final_04 (350 at RTL freeze)
      - 10
 
 Derivation
