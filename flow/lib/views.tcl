@@ -10,27 +10,35 @@ foreach file [concat $::env($kit_files) $::env(ADDITIONAL_LIBS)] {
 }
 
 # DESIGN AND CONSTRAINTS
+# write_timing_model gave clock-to-output arcs 4 to 30 ps above the netlist's
+# own once anything had been timed in its session (runs/handoff_01.rst), and
+# the level's SDC times the design while it is read, for its port budgets. A
+# session of its own therefore writes the SDC with the budgets as numbers, and
+# this one reads that and times nothing before the model is written.
 # TIMING_VIEWS keeps the driving cell off the clock port, which
 # write_timing_model would otherwise count into every arc.
 set source $::env(VIEW_SOURCE)
-read_db $::env(RESULTS_DIR)/$source
-source $::env(LAYER_PARASITICS_FILE)
-if {$source eq "6_final.odb"} {
-  set ::clock_tree_built 1
-  read_sdc $::env(LEVEL_SDC)
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-} else {
-  read_sdc $::env(LEVEL_SDC)
-  estimate_parasitics -placement
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# VIEWS
 set out [file normalize [file dirname $::env(RESULTS_DIR)]/../../../$::env(VIEW_DIR)]
 file mkdir $out
 set name $::env(DESIGN_NAME)
+set ::env(VIEW_SDC) $out/${name}_$corner.sdc
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+  $::env(FLOW_LIB)/views_sdc.tcl >@ stdout 2>@ stderr
+
+read_db $::env(RESULTS_DIR)/$source
+source $::env(LAYER_PARASITICS_FILE)
+if {$source eq "6_final.odb"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $::env(VIEW_SDC)
+
+# VIEWS
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # MEAN FLOP CLOCK ARRIVAL
 # The top balances each partition by its pin's arrival plus this figure, the
 # mean clock arrival over the partition's registers from its clock pin. The
@@ -41,6 +49,7 @@ write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 # level's SDC drives it outside the views, since the arrival depends on the
 # pin's slew: with no driver the monitor read 184.0 ps. Before the tree the
 # clock is ideal and the figure is 0.
+source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set arrival [mean_clock_arrival clk]
 set stream [open $out/${name}_$corner.clock w]
