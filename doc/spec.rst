@@ -660,17 +660,19 @@ RTL freeze
 The RTL is frozen at commit 1c40967. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and the run record
 that gives it. The outlines below are those of the first layouts from the
-frozen RTL, and the slice's die area is held to them.
+frozen RTL. Every level's die area is held to its outline (11,044 um2 for the
+lane, 10,861 um2 for the monitor and 72,511 um2 for the slice) as a goal of
+its sign-off.
 
 Changes after the freeze:
 
 * The register-bus link (``alb_top_regbus``) keeps its two request-data
-  stages with a ``keep`` attribute. The lane's rebudget from flat timing
-  (doc/budgets.rst) found that synthesis had merged the equal request-data
-  registers of the five links into one register, which drove every
-  partition's ``cfg_req_data`` across the band, against the two stages a link
-  that this specification gives. Function is unchanged; the slice's
-  equivalence check compares the new netlist with the RTL.
+  stages with a ``keep`` attribute. The lane's rebudget from flat timing on
+  slice_final_03 (Kaposvar-ALB port budgets) found that synthesis had merged
+  the equal request-data registers of the five links into one register,
+  which drove every partition's ``cfg_req_data`` across the band, against the
+  two stages a link that this specification gives. Function is unchanged;
+  the slice's equivalence check compares the new netlist with the RTL.
 * Each monitor bank keeps a sweep mark per word (Bank schedule) in place of
   a single retry address. Only the first sweep change dropped in a pass was
   retried, so a second change dropped in the same bank and pass, even after a
