@@ -14,8 +14,9 @@ against each other. Nothing had been run when they were found. Each was fixed
 in the specification. Finding 16 came from the bench's random run at seeds
 other than the one that sign-off uses, and was fixed in the specification and
 the RTL. Finding 17 concerns the sweep's retry in the monitor banks and was
-fixed in the specification and the RTL after the freeze. Later changes to the
-architecture get the same review.
+fixed in the specification and the RTL after the freeze, finding 18 the
+register-bus end point's reset, and finding 19 the bench's own model. Later
+changes to the architecture get the same review.
 
 Sections named in the table are those of the Kaposvar-ALB slice
 specification. Bench runs are named as in the testbench. The status gives the result and the run that made it, or what has not been
@@ -229,6 +230,29 @@ Findings
      - retry_drops failed at d254475 (9.919 us, a dead flag refused for 23
        passes) and passes at 39e6fa8 (0.855 us, one pass late), with
        dead_line at 7.277 us (retry_drops_01)
+   * - 18
+     - The register-bus end point's staging register had no reset. A write
+       of byte 3 alone in the first cycle that the bus accepted after reset
+       committed bytes 0 to 2 from whatever the register held at power-up,
+       at every lane, the monitor and the top.
+     - medium
+     - The staging register and the read snapshot are reset, and a partial
+       write after reset commits zeros in the bytes not written since
+       (Register bus in the interface description).
+     - Extra bench regbus_reset at every level, from a random start
+     - failed at d254475 (20 errors at seed 3) and passes since c20ad5c
+       (regbus_reset_01)
+   * - 19
+     - The bench's model accepted either outcome for each flowlet that a
+       scrub judged while a GAP_TIMEOUT write was taking effect, without
+       tying the outcomes to one switch cycle, so a mix of old and new
+       timeouts that no switch cycle explains passed.
+     - low
+     - The model accepts only outcomes that one switch cycle explains: every
+       entry judged before it with the old timeout and every one after it
+       with the new.
+     - Run wrap, and a planted fault kept under tests/
+     - see scrub_tie_01
 
 Numbers rechecked
 -----------------
