@@ -90,9 +90,15 @@ set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width 
 if {$level eq "alb_slice"} {
   result utilization 1 [format "placed %.1f%% (the top is sized by its partitions)" $placed_utilization]
 } else {
+  # A level whose outline is fixed (DIE_AREA) gets its utilization from the
+  # netlist, which the starting figure below judges
   set setting $::env(CORE_UTILIZATION)
-  result utilization_setting [expr {$setting == $start_utilization}] \
-    "CORE_UTILIZATION $setting, target $start_utilization"
+  if {$setting eq "" && [info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+    result utilization_setting 1 "outline fixed at DIE_AREA $::env(DIE_AREA)"
+  } else {
+    result utilization_setting [expr {$setting == $start_utilization}] \
+      "CORE_UTILIZATION $setting, target $start_utilization"
+  }
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $::env(RESULTS_DIR)/1_synth.odb
   set start_area 0.0

@@ -7,8 +7,15 @@ MACRO_NAMES = fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# Three times as wide as tall
-export CORE_ASPECT_RATIO = 0.3333
+# OUTLINE
+# The outline frozen with the RTL (doc/spec.rst, Floorplan), which the slice's
+# floorplan and the die-area goal rest on. The sweep marks added after the
+# freeze (990 flops) would have grown the die to 187.543 x 62.868 um at the
+# 56% starting utilization, and the slice with it, so the outline is kept and
+# the starting utilization rises instead (runs/monitor_final_06.rst).
+export CORE_UTILIZATION =
+export DIE_AREA  = 0 0 179.977 60.346
+export CORE_AREA = 0.27 0.27 179.707 60.076
 export PDN_TCL = $(FLOW_LIB)/pdn_block.tcl
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
