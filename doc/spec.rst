@@ -103,7 +103,10 @@ Modes and scan
 ~~~~~~~~~~~~~~
 
 The design has full scan. Flops are replaced by scan flops after floorplan
-and stitched by placement into chains of at most 800 flops. Each partition
+and stitched by placement into chains of at most 800 flops. Once the clock
+tree is built, each chain is regrouped by clock leaf, so that a chain changes
+leaf about once for each leaf that it visits and its shift paths need few
+hold buffers (runs/hold_classes_01.rst). Each partition
 brings its own chains to slice ports: a lane has six chains
 (``scan_in[5:0]``), the monitor six and the top four, so the slice has
 ``scan_in[33:0]`` and ``scan_out[33:0]``. The monitor's 4,600 flops need six
@@ -521,8 +524,9 @@ read slot, so the marks of the word in the stage and of the next word to be
 read are at fixed bits. A word is marked when
 
 * its change sets a dead flag and is dropped;
-* an update of the same word is in the stage in the cycle before the word's
-  judgement, which is then not used;
+* an update of the same word is in the stage in the cycle in which the
+  word's judgement is formed (the cycle before its stage), and the judgement
+  is then not used;
 * its sweep read is given up for an early write (below).
 
 The word's next visit clears its mark. The ring has no reset. Initialization
@@ -532,10 +536,11 @@ marked word's change into the stage at that visit:
 * The bank reads no update in the odd cycle three cycles before a marked
   word's stage. No update of another word is then held in the stage, and none
   overtakes the judgement.
-* A change taken in cycle 6 can only be written in cycle 1, so it would keep
-  a marked word out of the stage in cycle 0. In that case the pending word is
-  written in cycle 0 in place of the sweep read, and the word not read is
-  marked. That word's stage is in cycle 2, where the stage is always free
+* A word pending in cycle 0 (a sweep change taken in cycle 6, or an update
+  held over from cycle 5) could only be written in cycle 1, so it would keep
+  a marked word out of the stage in cycle 0. Whenever a marked word is in the
+  stage in cycle 0 and another word is pending, the pending word is written
+  in cycle 0 in place of the sweep read, and the word not read is marked. That word's stage is in cycle 2, where the stage is always free
   because cycle 1 always writes the pending word.
 
 Every change that sets a dead flag is therefore written at the word's first
