@@ -15,8 +15,10 @@ in the specification. Finding 16 came from the bench's random run at seeds
 other than the one that sign-off uses, and was fixed in the specification and
 the RTL. Finding 17 concerns the sweep's retry in the monitor banks and was
 fixed in the specification and the RTL after the freeze, finding 18 the
-register-bus end point's reset, and finding 19 the bench's own model. Later
-changes to the architecture get the same review.
+register-bus end point's reset, and finding 19 the bench's own model.
+Findings 20 and 21 come from the review of finding 17's change, which worked
+cases from the requirements and the plan alone. Later changes to the
+architecture get the same review.
 
 Sections named in the table are those of the Kaposvar-ALB slice
 specification. Bench runs are named as in the testbench. The status gives the result and the run that made it, or what has not been
@@ -229,7 +231,11 @@ Findings
        bank and pass. Runs dead_line and schedule
      - retry_drops failed at d254475 (9.919 us, a dead flag refused for 23
        passes) and passes at 39e6fa8 (0.855 us, one pass late), with
-       dead_line at 7.277 us (retry_drops_01)
+       dead_line at 7.277 us (retry_drops_01). A review of the change from
+       the requirements and the plan alone, with a bank-level random bench
+       and checker (645 runs, no death later than one pass), found no fault
+       in the bound and two wordings narrower than the RTL, which are fixed
+       in the Bank schedule section
    * - 18
      - The register-bus end point's staging register had no reset. A write
        of byte 3 alone in the first cycle that the bus accepted after reset
@@ -253,6 +259,30 @@ Findings
        with the new.
      - Run wrap, and a planted fault kept under tests/
      - see scrub_tie_01
+   * - 20
+     - The sweep marks of finding 17 add 990 flops to the monitor. At the
+       plan's 56% starting utilization its die grew to 187.543 x 62.868 um
+       (11,790 um2 against the frozen 10,861 um2), and the slice's height,
+       which follows the monitor's, past its own outline.
+     - medium
+     - The monitor keeps its frozen outline and starts above 56%. The
+       chip's outline is kept over the partition's starting utilization.
+     - Floorplan check and sign-off's die-area goal on the monitor
+     - see monitor_final_06
+   * - 21
+     - When many paths die in one pass, a bank's sweep changes take every
+       write slot for about a pass, and probe replies wait in the bank's
+       queue for 496 to 568 cycles. The Sweep section said that a queued
+       reply clears the dead flag a few cycles later, and the bench's own
+       200-cycle check on untaken replies trips in such a run. The same holds
+       before and after finding 17, and no false death was seen at the
+       configuration rule's edge in four seeds.
+     - medium
+     - None yet. The Sweep section is to give the wait, and the bench's
+       check its bound.
+     - A run with half the paths dead from reset at 64 destinations and
+       probe interval 4, outside the committed bench
+     - open
 
 Numbers rechecked
 -----------------
