@@ -516,8 +516,10 @@ word, and when at least one of these holds: it sets a dead flag, the bank's
 queue is empty, or the word is marked. Otherwise it is dropped. A change that
 only marks entries stale therefore gives way to waiting updates and is found
 again on a later pass. A sweep judgement sees the updates that reached the
-stage before its read; a reply still queued then clears the dead flag a few
-cycles later.
+stage before its read. A reply still queued then clears the dead flag when it
+is written, usually a few cycles later. In a pass in which many paths die the
+sweep changes take the write slots, and replies were seen to wait up to 568
+cycles, about one pass (review finding 21).
 
 Each bank keeps one mark per word in a 256-bit ring that turns at every sweep
 read slot, so the marks of the word in the stage and of the next word to be
