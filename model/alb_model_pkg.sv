@@ -7,6 +7,9 @@ package alb_model_pkg;
   int older_count = 6;
   int lane_count = 4;
 
+  // bound of an open range of switch cycles
+  longint open_end = longint'(1) << 60;
+
   // METRIC CODE
   function automatic int metric_code(longint value);
     longint biased;
@@ -253,6 +256,7 @@ package alb_model_pkg;
     // rate codes at L2, one row per width candidate
     int        rate_code [9][32];
     // L3 and L6
+    longint    l3;
     int        tick3;
     int        gap_a;
     int        gap_b;
@@ -267,7 +271,8 @@ package alb_model_pkg;
   // decision on the set keeps only the states that explain its path beat. A
   // state also holds what each item in flight read from the set at L0 and
   // the way each descriptor in flight wrote, because both can differ between
-  // states.
+  // states. It also holds the cycles at which the new GAP_TIMEOUT can have
+  // reached L3 for its outcomes to hold.
   class SetState;
     bit     valid [4];
     int     path [4];
@@ -280,8 +285,12 @@ package alb_model_pkg;
     int     read_seen [16][4];
     longint write_d [16];             // L0 cycle of the writer, by d mod 16
     int     write_way [16];
+    longint switch_from;
+    longint switch_to;
 
     function new();
+      switch_from = -open_end;
+      switch_to = open_end;
       for (int w = 0; w < 4; w++) begin
         valid[w] = 0;
         path[w] = 0;
@@ -315,6 +324,8 @@ package alb_model_pkg;
       other.read_seen = read_seen;
       other.write_d = write_d;
       other.write_way = write_way;
+      other.switch_from = switch_from;
+      other.switch_to = switch_to;
       return other;
     endfunction
 
@@ -394,6 +405,10 @@ package alb_model_pkg;
     int        gap_old;
     longint    gap_window_from;
     longint    gap_window_to;
+    // Cycles at which the last GAP_TIMEOUT write can have reached L3 (the
+    // first L3 cycle with the new gap) and still explain every set
+    longint    switch_from;
+    longint    switch_to;
     // time
     bit        phase_known;
     int        prescaler;
@@ -419,6 +434,7 @@ package alb_model_pkg;
     longint    count_scrubbed_max;
     longint    count_splits;
     longint    count_dropped;
+    longint    count_untimed;
     longint    exact_checks;
     longint    exact_nonzero;
     longint    loose_checks;
@@ -449,6 +465,8 @@ package alb_model_pkg;
       gap_old = 512;
       gap_window_from = -1;
       gap_window_to = -1;
+      switch_from = -open_end;
+      switch_to = open_end;
       phase_known = 1;
       prescaler = 0;
       tick = 0;
@@ -474,6 +492,7 @@ package alb_model_pkg;
       count_scrubbed_max = 0;
       count_splits = 0;
       count_dropped = 0;
+      count_untimed = 0;
     endfunction
 
     // Both sides of a logical operator are evaluated in the compiled model, so an empty item
@@ -492,21 +511,109 @@ package alb_model_pkg;
       return (now_tick - seen) & 16383;
     endfunction
 
-    // idle judgement of a way as read: bit 0 idle possible, bit 1 not idle possible
-    function int idle_judgement(LaneItem it, int seen);
+    // idle judgement of a way as read against the new gap (choice 0), the
+    // old one (1) or either (2): bit 0 idle possible, bit 1 not idle possible
+    function int idle_judgement(LaneItem it, int seen, int choice = 2);
       int result;
       int age;
       int spread;
+      int gap;
       result = 0;
       spread = phase_known ? 0 : 1;
-      for (int delta = -spread; delta <= spread; delta++) begin
-        age = (age_of(it.tick3, seen) + delta) & 16383;
-        if (age > it.gap_a || age > it.gap_b)
-          result |= 1;
-        if (age <= it.gap_a || age <= it.gap_b)
-          result |= 2;
+      for (int g = 0; g < 2; g++) begin
+        if (choice != 2 && choice != g)
+          continue;
+        gap = g == 0 ? it.gap_a : it.gap_b;
+        for (int delta = -spread; delta <= spread; delta++) begin
+          age = (age_of(it.tick3, seen) + delta) & 16383;
+          if (age > gap)
+            result |= 1;
+          else
+            result |= 2;
+        end
       end
       return result;
+    endfunction
+
+    // SWITCH CYCLE OF A GAP_TIMEOUT WRITE
+    // An item judged at L3 in cycle l3 used the new gap when the switch came
+    // at l3 or before, and the old one otherwise.
+    function void switch_range(LaneItem it, int choice, output longint from, output longint to);
+      from = -open_end;
+      to = open_end;
+      if (it.gap_a == it.gap_b)
+        return;
+      if (choice == 0)
+        to = it.l3;
+      else
+        from = it.l3 + 1;
+    endfunction
+
+    // whether a state allows a switch in from..to, with every set so far
+    function bit switch_allowed(SetState state, longint from, longint to);
+      if (from < state.switch_from)
+        from = state.switch_from;
+      if (to > state.switch_to)
+        to = state.switch_to;
+      if (from < switch_from)
+        from = switch_from;
+      if (to > switch_to)
+        to = switch_to;
+      return from <= to;
+    endfunction
+
+    function void narrow_switch(SetState state, longint from, longint to);
+      if (from > state.switch_from)
+        state.switch_from = from;
+      if (to < state.switch_to)
+        state.switch_to = to;
+    endfunction
+
+    // A set keeps the states that some switch cycle allows with every other
+    // set, and the lane's switch range shrinks to what its states allow. When
+    // none is left, the set's outcomes need a switch cycle that contradicts
+    // other sets, so the check fails and the range opens again.
+    function void tie_set(int set, longint t);
+      SetState kept [$];
+      longint  from;
+      longint  to;
+      from = open_end;
+      to = -open_end;
+      for (int i = 0; i < states[set].size(); i++) begin
+        SetState state;
+        state = states[set][i];
+        if (!switch_allowed(state, state.switch_from, state.switch_to)) begin
+          count_untimed++;
+          continue;
+        end
+        kept.push_back(state);
+        if (state.switch_from < from)
+          from = state.switch_from;
+        if (state.switch_to > to)
+          to = state.switch_to;
+      end
+      if (kept.size() == 0) begin
+        errors.push_back($sformatf("lane %0d cycle %0d: set 0x%02x needs a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d that the other sets allow",
+                                   index, t, set, switch_from, switch_to));
+        release_switch();
+        return;
+      end
+      states[set] = kept;
+      if (from > switch_from)
+        switch_from = from;
+      if (to < switch_to)
+        switch_to = to;
+    endfunction
+
+    function void release_switch();
+      for (int s = 0; s < 256; s++) begin
+        for (int i = 0; i < states[s].size(); i++) begin
+          states[s][i].switch_from = -open_end;
+          states[s][i].switch_to = open_end;
+        end
+      end
+      switch_from = -open_end;
+      switch_to = open_end;
     endfunction
 
     function bit written_by_older(LaneItem it, SetState state, int way);
@@ -523,7 +630,17 @@ package alb_model_pkg;
     function void merge_states(int set, longint t);
       for (int i = states[set].size() - 1; i > 0; i--) begin
         for (int j = 0; j < i; j++) begin
-          if (states[set][i].same(states[set][j], t - older_count, t - 2 * older_count)) begin
+          SetState one;
+          SetState other;
+          one = states[set][i];
+          other = states[set][j];
+          if (one.switch_from > other.switch_to + 1 || other.switch_from > one.switch_to + 1)
+            continue;
+          if (one.same(other, t - older_count, t - 2 * older_count)) begin
+            if (one.switch_from < other.switch_from)
+              other.switch_from = one.switch_from;
+            if (one.switch_to > other.switch_to)
+              other.switch_to = one.switch_to;
             states[set].delete(i);
             break;
           end
@@ -598,6 +715,7 @@ package alb_model_pkg;
       it = item_at(t - 3);
       if (it == null)
         return;
+      it.l3 = t;
       it.tick3 = tick & 16383;
       it.gap_a = gap;
       it.gap_b = gap;
@@ -666,6 +784,14 @@ package alb_model_pkg;
       bit      state_kept [$];
       bit      state_certain [$];
       int      state_victim [$];
+      longint  state_switch_from [$];
+      longint  state_switch_to [$];
+      longint  allowed_from;
+      longint  allowed_to;
+      longint  range_from;
+      longint  range_to;
+      int      choices;
+      int      hit_idle;
       int      state_total;
       int      slot;
       int      forward_from [4];
@@ -673,7 +799,6 @@ package alb_model_pkg;
       bit      view_valid [4];
       bit      view_match [4];
       int      view_path [4];
-      int      view_idle [4];
       int      hit_way;
       int      hit_path;
       bit      keep_possible;
@@ -682,6 +807,7 @@ package alb_model_pkg;
       bit      kept;
       bit      any_ok;
       bit      any_kept;
+      bit      untied_ok;
       bit      none_possible;
       bit      widths_judged;
       bit      width_best [9];
@@ -727,6 +853,7 @@ package alb_model_pkg;
       q = beat_id;
       widths_judged = 0;
       any_width = 0;
+      untied_ok = 0;
       slot = int'(it.d & 15);
       state_total = states[it.set].size();
 
@@ -751,12 +878,10 @@ package alb_model_pkg;
             view_valid[w] = 1;
             view_match[w] = older.key == it.key;
             view_path[w] = older.path;
-            view_idle[w] = 2;
           end else begin
             view_valid[w] = state.read_valid[slot][w];
             view_match[w] = state.read_key[slot][w] == it.key;
             view_path[w] = state.read_path[slot][w];
-            view_idle[w] = idle_judgement(it, state.read_seen[slot][w]);
           end
         end
         hit_way = -1;
@@ -765,34 +890,64 @@ package alb_model_pkg;
             hit_way = w;
         end
 
-        keep_possible = 0;
-        keep_certain = 0;
-        if (hit_way >= 0) begin
-          hit_path = view_path[hit_way];
-          keep_possible = (view_idle[hit_way] & 2) != 0 && it.cand[hit_path] && it.can_alive[hit_path];
-          keep_certain = (view_idle[hit_way] & 1) == 0 && it.cand[hit_path] && !it.can_dead[hit_path];
-        end
-
+        // Judged with the new gap and with the old one while a GAP_TIMEOUT
+        // write is open, each only where this state and the other sets allow
+        // the switch cycle that it implies.
         ok = 0;
         kept = 0;
-        if (beat_none) begin
-          ok = none_possible && !keep_certain;
-        end else if (hit_way >= 0 && q == view_path[hit_way] && keep_possible) begin
-          ok = 1;
-          kept = 1;
-        end else if (!keep_certain) begin
-          if (!widths_judged) begin
-            for (int r = 0; r < width_count; r++) begin
-              width_best[r] = 0;
-              if (!width_alive[r] || (r > 0 && !diverged))
-                continue;
-              width_best[r] = best_is(it, r, q);
-              if (width_best[r])
-                any_width = 1;
-            end
-            widths_judged = 1;
+        keep_certain = 1;
+        allowed_from = open_end;
+        allowed_to = -open_end;
+        choices = it.gap_a == it.gap_b ? 1 : 2;
+        for (int g = 0; g < choices; g++) begin
+          bit ok_g;
+          bit kept_g;
+          bit certain_g;
+          keep_possible = 0;
+          certain_g = 0;
+          if (hit_way >= 0) begin
+            hit_path = view_path[hit_way];
+            hit_idle = forward_from[hit_way] != 0 ? 2 : idle_judgement(it, state.read_seen[slot][hit_way], g);
+            keep_possible = (hit_idle & 2) != 0 && it.cand[hit_path] && it.can_alive[hit_path];
+            certain_g = (hit_idle & 1) == 0 && it.cand[hit_path] && !it.can_dead[hit_path];
           end
-          ok = any_width;
+          if (!certain_g)
+            keep_certain = 0;
+
+          ok_g = 0;
+          kept_g = 0;
+          if (beat_none) begin
+            ok_g = none_possible && !certain_g;
+          end else if (hit_way >= 0 && q == view_path[hit_way] && keep_possible) begin
+            ok_g = 1;
+            kept_g = 1;
+          end else if (!certain_g) begin
+            if (!widths_judged) begin
+              for (int r = 0; r < width_count; r++) begin
+                width_best[r] = 0;
+                if (!width_alive[r] || (r > 0 && !diverged))
+                  continue;
+                width_best[r] = best_is(it, r, q);
+                if (width_best[r])
+                  any_width = 1;
+              end
+              widths_judged = 1;
+            end
+            ok_g = any_width;
+          end
+
+          switch_range(it, g, range_from, range_to);
+          if (ok_g)
+            untied_ok = 1;
+          if (ok_g && switch_allowed(state, range_from, range_to)) begin
+            ok = 1;
+            if (kept_g)
+              kept = 1;
+            if (range_from < allowed_from)
+              allowed_from = range_from;
+            if (range_to > allowed_to)
+              allowed_to = range_to;
+          end
         end
 
         // victim of a write in this state
@@ -828,6 +983,8 @@ package alb_model_pkg;
         state_kept.push_back(kept);
         state_certain.push_back(keep_certain);
         state_victim.push_back(victim);
+        state_switch_from.push_back(allowed_from);
+        state_switch_to.push_back(allowed_to);
 
         // the first state words the message
         if (i == 0) begin
@@ -875,6 +1032,11 @@ package alb_model_pkg;
                                   (it.can_alive[p] && it.can_dead[p]) || it.alive_min[p] != it.alive_max[p] ? "?" : "")};
         end
         msg = {msg, "]"};
+        if (untied_ok) begin
+          msg = {msg, $sformatf(" only with a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d, which the other sets need",
+                                switch_from, switch_to)};
+          release_switch();
+        end
         errors.push_back(msg);
       end
 
@@ -906,6 +1068,8 @@ package alb_model_pkg;
           count_dropped++;
           continue;
         end
+        if (any_ok)
+          narrow_switch(states[it.set][i], state_switch_from[i], state_switch_to[i]);
         surviving_states.push_back(states[it.set][i]);
         surviving_victims.push_back(state_victim[i]);
         if (state_kept[i])
@@ -926,21 +1090,27 @@ package alb_model_pkg;
       end
       if (states[it.set].size() > 1)
         merge_states(it.set, t);
+      tie_set(it.set, t);
     endfunction
 
     // L6 scrub in every state of its two sets. Where the gap in force at L3 or
     // the tick phase is open, every distinct set of invalidated ways becomes a
-    // state of its own.
+    // state of its own, tied to the switch cycles of the gaps that give it.
     function void scrub(longint t);
       LaneItem it;
       SetState state;
       SetState outcome;
       SetState next_states [$];
+      SetState open_states [$];
       int      set;
       int      slot;
       int      spread;
       int      gaps [2];
       int      masks [$];
+      longint  mask_from [$];
+      longint  mask_to [$];
+      longint  range_from;
+      longint  range_to;
       int      mask;
       int      age;
       int      invalidated;
@@ -958,6 +1128,7 @@ package alb_model_pkg;
       for (int s = 0; s < way_count / 2; s++) begin
         set = it.scrub_row * 2 + s;
         next_states.delete();
+        open_states.delete();
         fewest = way_count;
         most = 0;
         for (int i = 0; i < states[set].size(); i++) begin
@@ -971,7 +1142,10 @@ package alb_model_pkg;
           // An age one tick below zero is not possible, so the phase spread
           // stops at zero instead of wrapping.
           masks.delete();
+          mask_from.delete();
+          mask_to.delete();
           for (int g = 0; g < 2; g++) begin
+            switch_range(it, g, range_from, range_to);
             for (int delta = -spread; delta <= spread; delta++) begin
               mask = 0;
               for (int w = 0; w < way_count; w++) begin
@@ -984,18 +1158,26 @@ package alb_model_pkg;
               end
               known = 0;
               for (int k = 0; k < masks.size(); k++) begin
-                if (masks[k] == mask)
+                if (masks[k] == mask) begin
                   known = 1;
+                  if (range_from < mask_from[k])
+                    mask_from[k] = range_from;
+                  if (range_to > mask_to[k])
+                    mask_to[k] = range_to;
+                end
               end
-              if (!known)
+              if (!known) begin
                 masks.push_back(mask);
+                mask_from.push_back(range_from);
+                mask_to.push_back(range_to);
+              end
             end
           end
           if (masks.size() > 1)
             count_splits++;
 
           for (int k = 0; k < masks.size(); k++) begin
-            outcome = k + 1 < masks.size() ? state.copy() : state;
+            outcome = state.copy();
             invalidated = 0;
             for (int w = 0; w < way_count; w++) begin
               if (((masks[k] >> w) & 1) != 0) begin
@@ -1007,12 +1189,28 @@ package alb_model_pkg;
               fewest = invalidated;
             if (invalidated > most)
               most = invalidated;
+            if (!switch_allowed(state, mask_from[k], mask_to[k])) begin
+              open_states.push_back(outcome);
+              count_untimed++;
+              continue;
+            end
+            narrow_switch(outcome, mask_from[k], mask_to[k]);
             next_states.push_back(outcome);
           end
+        end
+
+        // No outcome fits a switch cycle that the other sets allow: the
+        // check fails and every outcome is kept, untied.
+        if (next_states.size() == 0) begin
+          errors.push_back($sformatf("lane %0d cycle %0d: scrub of set 0x%02x needs a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d that the other sets allow",
+                                     index, t, set, switch_from, switch_to));
+          release_switch();
+          next_states = open_states;
         end
         states[set] = next_states;
         if (states[set].size() > 1)
           merge_states(set, t);
+        tie_set(set, t);
         count_scrubbed += fewest;
         count_scrubbed_max += most;
       end
@@ -1106,7 +1304,13 @@ package alb_model_pkg;
       phase_known = 0;
     endfunction
 
+    // The switch of the previous write is settled on every set before the
+    // new write opens its own.
     function void open_gap_window(longint t, int new_gap);
+      for (int s = 0; s < 256; s++)
+        tie_set(s, t);
+      release_switch();
+      switch_from = t;
       gap_old = gap;
       gap = new_gap;
       gap_window_from = t;
@@ -1115,6 +1319,8 @@ package alb_model_pkg;
 
     function void close_gap_window(longint t);
       gap_window_to = t;
+      if (t + 1 < switch_to)
+        switch_to = t + 1;
     endfunction
 
     function longint rate_of(int p);

@@ -1560,6 +1560,52 @@ module alb_slice_tb;
           fail($sformatf("lane %0d scrubbed %0d entries, fewer than the eight of one row", l, value));
       end
     end
+
+    scrub_across_gap_write();
+  endtask
+
+  // Every set holds a flowlet of path 11 that is idle under a gap of 8 ticks
+  // and not under 2000, and the lanes go idle as GAP_TIMEOUT is raised. Rows
+  // scrubbed before the switch lose their flowlets, which then move to path 2
+  // (path 11 carries their bytes, so its rate code is far above path 2's),
+  // and the later rows keep path 11. The model ties both outcomes to one
+  // switch cycle for all sets.
+  task automatic scrub_across_gap_write();
+    bit [31:0] flow [4][256];
+    bit [31:0] filler [4];
+    write_word(4, 1, 8, 0);
+    for (int l = 0; l < 4; l++)
+      filler[l] = flow_of(0, 711);
+
+    // one flowlet per set, with an idle cycle every 100 descriptors
+    for (int s = 0; s < 256; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        flow[l][s] = flow_of(s, 710);
+        present(l, flow[l][s], 2, 32'h1 << 11, 240, 11);
+      end
+      next_cycle();
+      if (s % 100 == 99)
+        next_cycle();
+    end
+
+    // fillers keep the scrub out until the youngest flowlet is past 8 ticks
+    for (int i = 0; i < 200; i++) begin
+      if (i % 100 != 99) begin
+        for (int l = 0; l < 4; l++)
+          present(l, filler[l], 2, 32'h1 << 3, 0, -1);
+      end
+      next_cycle();
+    end
+    write_word(4, 1, 2000, 0);
+
+    for (int s = 0; s < 256; s++) begin
+      for (int l = 0; l < 4; l++)
+        present(l, flow[l][s], 2, (32'h1 << 2) | (32'h1 << 11), 0, -1);
+      next_cycle();
+      if (s % 100 == 99)
+        next_cycle();
+    end
+    run_cycles(12);
   endtask
 
   task automatic test_wrap();
