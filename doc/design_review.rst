@@ -228,14 +228,18 @@ Findings
        that cycle in place of the sweep read, whose word is marked in turn
        (Bank schedule, Dead-path budget).
      - Run retry_drops: a dead flag dropped among many stale marks in each
-       bank and pass. Runs dead_line and schedule
+       bank and pass. Runs dead_line and schedule. The end of run schedule
+       drops deaths behind a pass of deaths on every bank, then sends replies
+       timed to hold out or overtake the marked words in the next pass
      - retry_drops failed at d254475 (9.919 us, a dead flag refused for 23
        passes) and passes at 39e6fa8 (0.855 us, one pass late), with
        dead_line at 7.277 us (retry_drops_01). A review of the change from
        the requirements and the plan alone, with a bank-level random bench
        and checker (645 runs, no death later than one pass), found no fault
        in the bound and two wordings narrower than the RTL, which are fixed
-       in the Bank schedule section
+       in the Bank schedule section. Run schedule fails on copies with the
+       mark, the reserved read or the marking of a drop broken
+       (mutants_survivors_01)
    * - 18
      - The register-bus end point's staging register had no reset. A write
        of byte 3 alone in the first cycle that the bus accepted after reset
@@ -257,8 +261,10 @@ Findings
      - The model accepts only outcomes that one switch cycle explains: every
        entry judged before it with the old timeout and every one after it
        with the new.
-     - Run wrap, and a planted fault kept under tests/
-     - see scrub_tie_01
+     - Run flowlet, and a planted fault (tests/faults/scrub_gap_late.patch)
+     - the old model passed the planted fault, the tied model fails it in
+       every lane, and the unplanted design passes every level's bench
+       (scrub_tie_01)
    * - 20
      - The sweep marks of finding 17 add 990 flops to the monitor. At the
        plan's 56% starting utilization its die grew to 187.543 x 62.868 um
