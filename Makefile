@@ -13,7 +13,7 @@ RESULTS       = build/flow/$(1)/results/asap7/$(1)/base
 ci: lock
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: bench coverage mutants four-state
+ci-function: bench coverage mutants four-state handoff-selftest
 
 ci-layout: flow-ci early
 
