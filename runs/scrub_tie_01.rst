@@ -49,7 +49,7 @@ MODEL_FROM takes the model from a commit instead.
 ::
 
    tests/fault_bench.sh scrub_new tests/faults/scrub_gap_late.patch +test=flowlet
-   MODEL_FROM=HEAD tests/fault_bench.sh scrub_old tests/faults/scrub_gap_late.patch +test=flowlet
+   MODEL_FROM=9726a3c tests/fault_bench.sh scrub_old tests/faults/scrub_gap_late.patch +test=flowlet
 
 With the new model, each lane fails on the high set of row 100 (set 0xc9):
 

@@ -268,6 +268,8 @@ module alb_slice_tb;
   longint    value_words [$];
   longint    rise_from;               // destinations enabled from none
   longint    rise_to;
+  longint    hold_from;               // requests may wait behind a full bank queue
+  longint    hold_to;
   bit        judge;
 
   // HELPERS
@@ -491,6 +493,10 @@ module alb_slice_tb;
         if (t == other)
           hi = t;
       end
+
+      // the prober holds a request while four issues wait in its bank
+      if (t >= lo && t >= hold_from && t <= hold_to)
+        hi = t;
     end
     late = t > hi;
     return t >= lo && t <= hi;
@@ -1858,6 +1864,172 @@ module alb_slice_tb;
     drain();
     read_word(8, 7, value);
     read_word(8, 6, value);
+
+    queue_storm();
+  endtask
+
+  function void inject_reply(int d, int p);
+    insert_reply(now, d, p, int'((now - monitor.count_zero - 100) & 65535));
+  endfunction
+
+  // After a fresh reset every entry's reference time is the initialization
+  // tick. Destinations 0 to 31 are probed at interval 4, a round of 4096
+  // cycles, and destinations 16 to 26 reply on paths 10 and 11 alone, so with
+  // a timeout of 79 ticks their other entries all die in pass 11, words 64 to
+  // 107 in a row. Those deaths take every write slot and the update queues
+  // fill: bank 3 gets three replies, four issues and a fourth reply, as deep
+  // as its queue goes. The replies revive four dead paths of destination 16,
+  // and the destinations probed meanwhile fall silent, so a lost issue leaves
+  // a path alive past its timeout. In bank 1 the live word of paths 10 and 11
+  // leaves cycle 5 free, and each update read there meets the death taken in
+  // cycle 6 and must be read again.
+  //
+  // The death in word 3 of a destination is judged in cycle 0 behind the
+  // change of cycle 6, so it is dropped and marked. In pass 12 a reply taken
+  // in cycle 3 would be read in cycle 5 and hold the stage in cycle 0, which
+  // the mark forbids, so those deaths must reach the lanes before pass 13.
+  // Word 1 of destination 16 in bank 0 is dropped too, behind a reply read in
+  // cycle 1 of the storm's first frame, and in pass 12 a reply of that word
+  // taken in cycle 6 must not be read in cycle 1, where it would overtake the
+  // word's judgement.
+  task automatic queue_storm();
+    longint base;
+    longint storm_read;
+    longint storm_end;
+    longint retry_pass;
+    longint check_time;
+    longint timed [$];
+    int     first_dest;
+    int     issues_seen;
+    int     revived [$];
+    int     silent [$];
+    bit     fourth_sent;
+
+    reset_pulse(16);
+    run_cycles(8);
+    while (now < monitor.init_end_max + 8)
+      next_cycle();
+    for (int k = 0; k < 2048; k++) begin
+      tm_silent_from[k] = k / 32 >= 16 && k / 32 <= 26 && k % 32 != 10 && k % 32 != 11 ? 0 : -1;
+      tm_silent_to[k] = -1;
+    end
+    for (int p = 0; p < 32; p++)
+      tm_rtt[p] = 60 + p;
+    tm_jitter = 0;
+    write_word(8, 0, (2 << 20) | (4 << 16) | 4, 0);
+    write_word(8, 1, 5100, 0);
+    write_word(8, 4, 400, 0);
+    write_word(8, 2, 'hFFFFFFFF, 0);
+    while (!monitor.count_known)
+      next_cycle();
+
+    // bench cycles of the monitor's passes
+    base = monitor.count_zero;
+    storm_read = base + 11 * 512 + 128;
+    storm_end = storm_read + 2 * 44 + 4;
+    retry_pass = base + 12 * 512;
+    for (int d = 17; d <= 19; d++)
+      timed.push_back(retry_pass + 2 * (4 * d + 3) + 2 - 5);
+    hold_from = storm_read;
+    hold_to = storm_end + 100;
+
+    // Replies due in the storm or near the timed replies come after them, so
+    // the queues and the reply port hold only what is sent here.
+    while (now < storm_read - 200)
+      next_cycle();
+    while (now < timed[timed.size() - 1] + 40) begin
+      for (int p = 0; p < 32; p++) begin
+        if (now < storm_end + 40)
+          tm_rtt[p] = int'(storm_end + 40 - now);
+        else if (now >= timed[0] - 150)
+          tm_rtt[p] = int'(timed[timed.size() - 1] + 40 - now);
+        else
+          tm_rtt[p] = 60 + p;
+      end
+
+      if (now == storm_read - 12) begin
+        first_dest = monitor.last_dest;
+        for (int d = first_dest; d <= first_dest + 1 && d < 16; d++) begin
+          for (int p = 0; p < 32; p++) begin
+            tm_silent_from[d * 32 + p] = now;
+            silent.push_back(d * 32 + p);
+          end
+        end
+        issues_seen = 0;
+        fourth_sent = 0;
+      end
+      if (now == storm_read + 16) begin
+        for (int i = 0; i < 3; i++) begin
+          inject_reply(16, i == 2 ? 14 : 6 + i);
+          revived.push_back(16 * 32 + (i == 2 ? 14 : 6 + i));
+        end
+      end
+      if (now >= storm_read && monitor.last_handshake == now && ((monitor.last_path >> 1) & 3) == 3)
+        issues_seen++;
+      if (issues_seen == 4 && !fourth_sent) begin
+        inject_reply(16, 15);
+        revived.push_back(16 * 32 + 15);
+        fourth_sent = 1;
+      end
+
+      // replies for bank 0, each taken in the cycle given
+      for (int i = 0; i < timed.size(); i++) begin
+        if (now + 1 == timed[i])
+          inject_reply(1, 0);
+      end
+      if (now + 1 == storm_read - 2)
+        inject_reply(1, 0);
+      if (now + 1 == retry_pass + 2 * 65 + 2 - 6) begin
+        inject_reply(16, 8);
+        revived.push_back(16 * 32 + 8);
+      end
+      next_cycle();
+    end
+    for (int p = 0; p < 32; p++)
+      tm_rtt[p] = 60 + p;
+    if (issues_seen < 4)
+      fail($sformatf("the storm saw %0d issues into bank 3, fewer than four", issues_seen));
+
+    // path 9 of destination 16 and word 3 of destinations 17 to 19, dead in
+    // pass 12 at the latest
+    while (now < retry_pass + 2 * (4 * 19 + 3) + 250)
+      next_cycle();
+    for (int l = 0; l < 4; l++)
+      present(l, flow_of(130, 1202), 16, 32'h1 << 9, 0, -2);
+    next_cycle();
+    for (int d = 17; d <= 19; d++) begin
+      for (int p = 24; p < 32; p += 4) begin
+        for (int l = 0; l < 4; l++)
+          present(l, flow_of(8 * d + p / 4, 1202), d, 32'h1 << (p + l), 0, -2);
+        next_cycle();
+      end
+    end
+
+    // revived paths carry traffic
+    for (int i = 0; i < revived.size(); i++) begin
+      for (int l = 0; l < 4; l++)
+        present(l, flow_of(i, 1200), 16, 32'h1 << (revived[i] % 32), 0, revived[i] % 32);
+      next_cycle();
+    end
+
+    // silent paths are dead within two passes of their timeout
+    check_time = now;
+    for (int i = 0; i < silent.size(); i++) begin
+      if (monitor.state[silent[i]] != 0 && monitor.death_max[silent[i]] + 1000 > check_time)
+        check_time = monitor.death_max[silent[i]] + 1000;
+    end
+    while (now < check_time)
+      next_cycle();
+    for (int i = 0; i < silent.size(); i++) begin
+      if (monitor.state[silent[i]] == 2) begin
+        for (int l = 0; l < 4; l++)
+          present(l, flow_of(i, 1201), silent[i] / 32, 32'h1 << (silent[i] % 32), 0, -2);
+        next_cycle();
+      end
+    end
+    run_cycles(12);
+    hold_from = -1;
+    hold_to = -1;
   endtask
 
   task automatic test_stall();
@@ -2090,6 +2262,47 @@ module alb_slice_tb;
     read_words(8, 0, 8, words);
     read_words(8, 1, 7, words);
     read_words(12, 0, 8, words);
+
+    decay_every_shift();
+  endtask
+
+  function bit decay_left(int shift);
+    for (int l = 0; l < 4; l++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (lanes[l].rate_of(p) >= (1 << shift))
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // For DECAY_SHIFT 3 to 11, with a decay in every cycle, the 32 estimators
+  // of every lane rise to 4000 in consecutive cycles and decay until the
+  // shift leaves nothing to take. Path p then stays one decay ahead of path
+  // p + 1, so new flows of destination 40 (no metric) masked to the two take
+  // path p unless one estimator decays by other than rate >> DECAY_SHIFT.
+  // The shift only grows, so what is left below 2^DECAY_SHIFT stays put
+  // while each write is committed.
+  task automatic decay_every_shift();
+    int key;
+    key = 0;
+    for (int shift = 3; shift <= 11; shift++) begin
+      write_word(4, 0, (shift << 8) | 4, 0);
+      for (int p = 0; p < 32; p++) begin
+        for (int l = 0; l < 4; l++)
+          present(l, flow_of(p, 1000 + shift), 40, 32'h1 << p, 4000, p);
+        next_cycle();
+      end
+      for (int i = 0; decay_left(shift); i++) begin
+        if (i % 100 != 99) begin
+          for (int l = 0; l < 4; l++)
+            present(l, flow_of(key & 255, 1100 + (key >> 8)), 40, 32'h3 << (i % 31), 0, -1);
+          key++;
+        end
+        next_cycle();
+      end
+      run_cycles(12);
+    end
   endtask
 
   task automatic test_queue();
@@ -2374,9 +2587,23 @@ module alb_slice_tb;
     run_cycles(2500);
     drain();
 
+    // Path 0 is made the dearest in every row, so the lanes' row slots hold
+    // such beats across the next reset. Rows after it are all zeros, and a
+    // beat left from before the reset would steer these decisions to path 1.
+    set_queue_depth(0, 3000);
+    run_cycles(600);
+
     // a longer reset with quiet inputs
     reset_pulse(40);
     check_after_reset(1);
+    while (now < monitor.init_end_max + 40)
+      next_cycle();
+    for (int d = 0; d < 64; d++) begin
+      for (int l = 0; l < 4; l++)
+        present(l, flow_of(d, 950), d, 32'h3, 0, 0);
+      next_cycle();
+    end
+    run_cycles(12);
     read_word(8, 9, value);
   endtask
 
@@ -2575,6 +2802,8 @@ module alb_slice_tb;
     judge = 1;
     rise_from = -1;
     rise_to = -1;
+    hold_from = -1;
+    hold_to = -1;
     for (int l = 0; l < 4; l++) begin
       gen_mode[l] = 0;
       gen_load[l] = 0;

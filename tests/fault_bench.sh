@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tests/fault_bench.sh NAME PATCH|- [+test=NAME [+seed=N]]...
+# usage: tests/fault_bench.sh NAME PATCH|- [+test=NAME [+seed=N]]...   (JOBS=N for the C++ build)
 set -e
 cd "$(dirname "$0")/.."
 name=$1
@@ -34,7 +34,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   --prefix Vbench --top-module alb_slice_tb -o bench --x-initial unique --x-assign unique \
   $src/model/macros/*.v $src/model/cells/*.v $files \
   $src/model/alb_model_pkg.sv $src/tb/alb_slice_tb.sv > $out/build.log 2>&1
-make -s -C $out/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $out/build.log 2>&1
+make -s -C $out/obj -f Vbench.mk -j ${JOBS:-4} OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $out/build.log 2>&1
 
 # RUN
 status=0
