@@ -53,3 +53,11 @@ slice_final_05,alb_slice,final (own clock check and flat timing pass; flow mode 
 signoff_clean_01,alb_lane,final (make signoff from a clean checkout; netlist and DEF identical to lane_final_05),-8.8,-45.2,9.5,0,0,6738,19.5,9.5,5512.4,9.5
 signoff_clean_01,alb_monitor,final (make signoff from a clean checkout; netlist and DEF identical to monitor_final_05),9.9,0.0,10.6,0,0,6506,9.9,11.1,5532.8,11.1
 signoff_clean_01,alb_slice,final (make signoff from a clean checkout; netlist and DEF identical to slice_final_05),14.3,0.0,1.0,0,0,56147,19.5,6.2,3325.5,6.2
+lane_place_10,alb_lane,place (register-bus reset),2.0,0.0,-9.6,0,,6388,,,,
+lane_grt_07,alb_lane,global route (chains regrouped; metric table on a register leaf: 2067 hold buffers in the tree step; stopped in detailed route),-0.9,-2.4,15.1,0,,,,,,
+monitor_place_07,alb_monitor,place (sweep marks at 56%: die 187.543 x 62.868 um over the outline),0.3,0.0,-7.3,0,,6805,,,,
+monitor_grt_06,alb_monitor,global route (same outline; the first tree step had stopped on a chain of 808 flops; stopped in detailed route for the outline),-1.5,-3.8,15.0,0,,6991,,,,
+lane_grt_08,alb_lane,global route (metric table clocked with the clock gates),-1.3,-2.7,15.0,0,,6598,,,,
+monitor_place_08,alb_monitor,"place (sweep marks; frozen outline kept, 63.5% placed)",0.1,0.0,-7.9,0,,6796,,,,
+monitor_grt_07,alb_monitor,global route (chains regrouped; SRAMs one level up),-1.2,-2.3,15.0,0,,6989,,,,
+lane_final_06,alb_lane,final (scan_en setup untimed in the flow; slew ECO on every near net; SIGNOFF PASS),27.6,0.0,10.9,0,0,6606,27.6,10.0,3599.6,10.0

@@ -2,18 +2,18 @@ name,figure,value
 alb_lane,bench_dead_path_us,7.277
 alb_lane,bench_decision_rate_gps,4.7638
 alb_lane,bench_latency_cycles,7
-alb_lane,cell_area_um2,4058.15
-alb_lane,core_area_um2,10910.2
-alb_lane,die_area_um2,11043.3
+alb_lane,cell_area_um2,3926.55
+alb_lane,core_area_um2,10838.5
+alb_lane,die_area_um2,10972.7
 alb_lane,excepted_endpoints,0
 alb_lane,exceptions,1
-alb_lane,hold_slack_ns,0.009544
+alb_lane,hold_slack_ns,0.009998
 alb_lane,period_ns,0.833
-alb_lane,power_mw,37.7357
-alb_lane,setup_slack_ns,0.019499
-alb_lane,synth_cells,27142
+alb_lane,power_mw,37.6346
+alb_lane,setup_slack_ns,0.027587
+alb_lane,synth_cells,26843
 alb_lane,timed_endpoints,20545
-alb_lane,wire_length_um,170697
+alb_lane,wire_length_um,168357
 alb_monitor,bench_dead_path_us,7.277
 alb_monitor,bench_decision_rate_gps,4.7638
 alb_monitor,bench_latency_cycles,7
