@@ -1,332 +1,524 @@
 Kaposvar-ALB integration notes
 ==============================
 
-The Kaposvar-ALB slice is a hard macro for the fabric switch, placed 16 times,
-one per four 800G ports. It contains four lane partitions (one abstract,
-placed four times), the monitor partition and the top's own logic, all on one
-clock. These notes give what the chip team needs to place, connect, configure
-and test it. Port and register details are in the Kaposvar-ALB interface, and
-behaviour in the Kaposvar-ALB slice specification.
+The Kaposvar-ALB slice is a hard macro of the fabric switch, placed 16 times,
+once for every four 800G ports. It contains four lane partitions
+(``u_lane0`` to ``u_lane3``, one layout placed four times), the monitor
+partition (``u_monitor``) and the top's own logic, all on one clock. These
+notes give what the chip team needs to place, supply, clock, configure and
+test it. Ports and registers are described in the Kaposvar-ALB interface, and
+the function in the Kaposvar-ALB slice specification.
 
-Nothing in the slice has been placed or measured yet. Figures below are the
-specification's targets and first estimates.
+Layout figures come from the final layouts of runs lane_final_06 and
+monitor_final_06. We read the outlines, pins, clock insertion delays and scan
+chains from each level's final database, netlist and parasitics with
+OpenROAD and OpenSTA sessions that only read them. Power and IR figures are
+those of each level's sign-off. The slice's own layout (slice_final_06) was
+still being built on these partitions, so its figures are marked as not yet
+measured.
 
-Hand-off
---------
-
-We hand over one set of views per level. ``make handoff`` builds them from
-the final routed databases into ``build/handoff/<level>/`` (``alb_lane``,
-``alb_monitor``, ``alb_slice``), reads every one of them back, and writes a
-manifest with each file's size and SHA-256, the run and the commit. It takes
-about six minutes on four threads and reruns only when the content of a
-database, a constraint file or a hand-off script has changed. Run handoff_01
-records the first hand-off.
+Outline
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Files
-     - Levels
-   * - Layout
-     - ``<level>.gds``. The slice's GDS holds both partitions' layouts.
-     - every level
-   * - Abstract
-     - ``<level>.lef``, with signal pins, obstructions and the ``VDD`` and
-       ``VSS`` pins, on M5 and M6 for a partition and on M9 for the slice
-     - every level
-   * - Timing model
-     - ``<level>_slow.lib``, ``_typical.lib`` and ``_fast.lib``
-     - every level
-   * - Netlist
-     - ``<level>.v`` without supplies, ``<level>.pg.v`` with supplies and
-       every fill, decap and tap cell
-     - every level
-   * - Parasitics
-     - ``<level>.spef``, from the platform's single extraction corner
-     - every level
-   * - Constraint sets
-     - ``<level>_func.sdc`` and ``<level>_shift.sdc``
-     - every level
-   * - Budget table
-     - ``budgets.rst``: port budgets of both partitions at RTL freeze and
-       after the one rebudget of the lane, with the slack of each lane
-       placement
-     - ``alb_lane``, ``alb_monitor``
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Specification's goal (um2)
+     - Run
+   * - ``alb_lane``
+     - 74.205 x 147.870
+     - 10,972.7
+     - 11,044 at most
+     - lane_final_06
+   * - ``alb_monitor``
+     - 179.977 x 60.346
+     - 10,860.9
+     - 10,861 at most
+     - monitor_final_06
+   * - ``alb_slice``
+     - not yet measured
+     - not yet measured
+     - 72,511 at most
+     - slice_final_06
 
-The SDCs stand alone. Times are in ps and loads in fF, and every port delay is
-a plain number counted from the clock pin of one register, given with
-``-reference_pin``. That register is the one nearest the mean clock arrival
-at all three corners, where sign-off picks one for each corner, so slack
-read with these files can differ from sign-off's by a few ps. The Liberty
-models carry no derate. The chip's own OCV applies to them, and the 10% that
-the SRAMs get inside the partitions is not in them. Each model reproduces the
-clock-to-output arrivals of its netlist within 2 ps. The slice's model is
-written over the partitions' netlists and parasitics, not over their models.
-The SRAMs have no layout in the kit, so their cells in the GDS are empty and
-only their abstracts stand for them.
+The die sizes are those of each level's final database and abstract. The
+lane is smaller than in lane_final_05 (74.443 x 148.346 um), because its
+synthesis gave fewer cells at the same starting utilization. The slice's die
+follows from the partitions' sizes. Its core is four lane widths and three
+10 um channels wide, and as many whole rows tall as the lane, the band, the
+monitor and the two strips of port buffers need.
 
-The budget table is doc/budgets.rst, with the lane's rebudget after the
-first flat timing, and is copied into the hand-off. The lane's constraints
-were rebuilt with the rebudget (lane_final_03) and are frozen from then on, and
-the same set serves all four placements. The SRAM views are typical only, so
-timing that rests on them is an estimate.
+The lanes stand in a row along the north edge, all in R0, with channels of
+at most 10 um between them. The monitor, also in R0, is centred under them on
+the south edge. The band of at most 10 um between the monitor and the lanes
+holds the top's distribution registers, its register-bus links and the clock
+trunk, and the areas west and east of the monitor hold the configuration
+decoder and the rest of the top's logic. A strip of four rows above the lanes
+and one of three rows under the monitor hold the top's port buffers. The
+partitions' coordinates in the slice are not yet measured.
 
-Clocks and reset
-----------------
+The slice was built and timed in R0 only. A mirrored copy would use the same
+GDS and LEF, but its timing has not been checked, and a copy mirrored about
+the x axis would put the descriptor pins on the south edge, away from the
+ingress pipelines.
 
-.. list-table::
-   :header-rows: 1
+The slice's abstract (``alb_slice.lef``) blocks M1 to M9 over the whole die,
+so chip signals and the chip's own mesh are routed around the slice. The top
+routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 
-   * - Item
-     - Value
-   * - Clock
-     - ``clk`` only, 833 ps in ``func``, 10 ns in ``shift``. Nothing is
-       asynchronous
-   * - Uncertainty
-     - 25 ps setup, 8 ps hold, both modes
-   * - Clock pin
-     - West edge at the band's height, about 60 um above the south edge on
-       the first estimate
-   * - Insertion delay of the slice
-     - Mean late clock arrival over all registers from ``clk``: 570.6 ps at
-       SS, 433.4 ps at TT, 354.6 ps at FF (scripts/clock_tree_check.tcl on
-       slice_final_05, both modes)
-   * - Reset
-     - ``rst_n``, active low, synchronous to ``clk``, at least 16 cycles low
-   * - Reset pipeline
-     - Three register stages from the pin to every register
-   * - First descriptor taken
-     - The one presented in the fourth cycle with ``rst_n`` high
-   * - First configuration beat
-     - ``cfg_in_ready`` is low for the first three cycles with ``rst_n``
-       high
-   * - Monitor initialization
-     - 256 cycles after the internal reset ends. Probe ports stay idle and no
-       metrics are streamed until then. ``MON_STATUS`` bit 0 is set when it
-       ends
+Pins
+----
 
-The whole slice is one reset domain, so every partition is in reset for
-exactly as long as the pin is low. During reset the lanes ignore descriptors
-and send no path beats, the monitor holds ``prb_req_valid`` and
-``prb_rsp_ready`` low, and the top holds ``cfg_in_ready`` and
-``cfg_out_valid`` low. Until the monitor's metrics arrive, the lanes treat
-every path as alive and idle.
-
-Ingress contract
-----------------
-
-Each lane takes descriptors from its own ingress pipeline on ``dsc<n>_*`` and
-returns one path beat per descriptor on ``path<n>_*``, in order. A
-descriptor presented in cycle c has its path beat on the pins in cycle c+8,
-seven edges after the edge that captures it. Neither port has backpressure.
-
-* Descriptors are valid-only, and a lane takes one in every cycle in which
-  ``dsc<n>_valid`` is high.
-* The ingress must leave at least one cycle without a descriptor in every
-  126 consecutive cycles, on every lane. This is the packet rate of four 800G
-  ports at 64-byte frames.
-* ``path<n>_none`` is set, with ``path<n>_id`` 0, when no candidate in the
-  mask is alive.
-
-The lane needs the idle cycles for its metric-table writes and its table
-scrub. Without them its metric buffer stays full, which stops the metric
-broadcast to all four lanes, and idle flowlets are no longer scrubbed.
-
-Traffic manager contract
-------------------------
-
-Probe requests and replies are valid/ready transfers on the south edge.
+Signal pins are on three edges, none on the east edge. Each north and south
+pin stands right over the partition pin that its net reaches
+(``flow/alb_slice/pins.tcl``), so its position is the partition's position
+plus the pin's offset in the partition. The LEF gives every pin's shape.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port group
-     - Rule
-   * - ``prb_req_*``
-     - A request is held until ``prb_req_ready``. The traffic manager can
-       hold ready low for any time. No path dies from the stall, and a path
-       whose last reply has grown old restarts its timer at its next probe
-   * - ``prb_rsp_*``
-     - ``dest``, ``path`` and ``stamp`` are returned exactly as requested, at
-       most one reply per request. ``prb_rsp_ready`` can be low for a few
-       cycles while the monitor's four-entry reply buffer is full
-   * - Round trip
-     - A reply must be presented within ``RTT_BOUND`` cycles of its request's
-       handshake, and less than 2^16 cycles after the request was first
-       presented, because the stamp is 16 bits
-   * - ``qd_*``
-     - Valid-only queue depth per path, taken in any cycle outside reset.
-       Depths beyond the code's range saturate, and a full queue never marks
-       a path dead
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - north
+     - ``dsc<n>_*``, ``path<n>_*``, ``scan_in[6n+5:6n]``,
+       ``scan_out[6n+5:6n]``
+     - M5
+     - over lane n's north pins
+   * - south
+     - ``prb_req_*``
+     - M5
+     - over the monitor's, under its west pair of banks
+   * - south
+     - ``prb_rsp_*``, ``qd_*``
+     - M5
+     - over the monitor's, under its east pair of banks
+   * - west
+     - ``cfg_in_*``, ``cfg_out_*``, ``rst_n``, ``scan_en``,
+       ``scan_in[33:24]``, ``scan_out[33:24]``, from south to north
+     - M4
+     - beside the monitor, from 2 um above the south edge to 1 um under the
+       band
+   * - west
+     - ``clk``
+     - M4
+     - in the band
 
-Note that the latency sample runs from the cycle in which the request was
-first presented, so time with ``prb_req_ready`` low counts as latency. A
-reply for a destination that has been disabled is still applied.
+The order of a lane's pins at the slice is therefore the lane's own, from
+west to east ``dsc_cand``, ``dsc_dest``, ``dsc_hash``, ``dsc_len``,
+``dsc_tag``, ``dsc_valid``, ``path_id``, ``path_none``, ``path_tag``,
+``path_valid``, then the scan inputs and outputs. The ingress pipeline of
+lane n sits directly above these pins, and the traffic manager across a
+channel under the south pins. The slice's pin coordinates are not yet
+measured.
+
+The partitions' own pins are all on M5. Positions are pin centres in um from
+the partition's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Edge
+     - Ports
+     - Position (um)
+   * - ``alb_lane``
+     - north
+     - ``dsc_*``, ``path_*``, ``scan_in*``, ``scan_out*``, between the two
+       columns of flowlet banks
+     - 10.572 to 63.612
+   * - ``alb_lane``
+     - south
+     - ``mtr_*``, ``clk`` (63.948), ``rst_n``, ``scan_en``, ``cfg_*``, east
+       of the metric table
+     - 35.436 to 72.012
+   * - ``alb_monitor``
+     - north
+     - ``scan_in*`` and ``scan_out*`` at the west end, then ``mtr_*``,
+       ``clk`` (142.956), ``rst_n``, ``scan_en`` and ``cfg_*``
+     - 2.796 to 177.180
+   * - ``alb_monitor``
+     - south
+     - ``prb_req_*`` under the west pair of banks
+     - 19.644 to 70.380
+   * - ``alb_monitor``
+     - south
+     - ``prb_rsp_*`` and ``qd_*`` under the east pair of banks
+     - 109.212 to 160.764
+
+Clock
+-----
+
+``clk`` is the only clock, with a period of 833 ps in the functional mode
+and 10 ns in scan shift, and 25 ps of setup and 8 ps of hold uncertainty in
+both. Nothing in the slice is asynchronous. A trunk runs from the slice's pin
+along the band to a central point, with branches of equal length to the
+partitions' clock pins, and the top's tree balances each partition by its
+pin's arrival plus the mean arrival over its registers.
+
+The tables give the insertion delay from a ``clk`` pin to the flops' clock
+pins in the functional mode, with the pin driven by a ``BUFx4_ASAP7_75t_R``
+as every level's constraints drive it. Each flop's delay is the midpoint of
+its early and late arrival, which is the delay without the 5% OCV derate and
+the figure from which the port budgets count. SRAM clock pins and clock gates
+are not counted. Each cell gives the mean, with the earliest and latest flop
+in parentheses.
+
+.. list-table:: From a partition's own clock pin
+   :header-rows: 1
+
+   * - Partition
+     - Flops
+     - SS, 0.63 V, 100 C (ps)
+     - TT, 0.70 V, 25 C (ps)
+     - FF, 0.77 V, 0 C (ps)
+   * - ``alb_lane`` (lane_final_06)
+     - 3,757
+     - 273.8 (262.2 to 291.3)
+     - 203.8 (192.0 to 215.0)
+     - 163.6 (152.0 to 172.1)
+   * - ``alb_monitor`` (monitor_final_06)
+     - 4,611
+     - 219.1 (210.8 to 232.1)
+     - 160.2 (153.6 to 171.7)
+     - 127.4 (121.7 to 138.5)
+
+We measured these with OpenSTA, one corner a session, on each level's final
+netlist and parasitics, loaded as ``scripts/clock_tree_check.tcl`` loads
+them, and took each flop's arrivals as the sign-off command's SDC helper
+takes them. The means equal the mean flop arrival that each partition's
+views step writes beside its Liberty views (``alb_lane_slow.clock`` and the
+others), which the top's tree balances on.
+
+The insertion delay from the slice's ``clk`` pin, to every flop and to the
+flops of each partition instance, is not yet measured. It will be measured
+the same way on slice_final_06, with each partition's netlist and parasitics
+read once for each of its instances.
+
+The port budgets count from the clock at the slice's registers. The chip's
+tree should therefore reach a slice's ``clk`` pin one insertion delay (the
+slice's mean) ahead of the chip registers that face that slice, so that both
+sides are clocked together. The hand-off Liberty models carry the slice's own
+tree as clock-tree arcs.
 
 Port budgets
 ------------
 
-The slice is timed with these external delays, driven by a
-``BUFx4_ASAP7_75t_R`` and loaded as shown. The chip must meet them at its side
-of each pin.
+The slice is timed with these external delays. Each budget is the time that
+the chip may take outside the slice, counted from the clock edge at the
+slice's registers (the mean insertion delay), not from the ``clk`` pin.
+Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see the load shown.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Budget (``func``)
-     - Load
+     - Functional mode (ps)
+     - Load (fF)
    * - ``dsc*``, ``path*``
      - north
-     - 300 ps
-     - 4 fF
+     - 300
+     - 4
    * - ``prb_*``, ``qd_*``
      - south
-     - 420 ps
-     - 10 fF
+     - 420
+     - 10
    * - ``cfg_*``, ``rst_n``, ``scan_*``
-     - west
-     - 450 ps
-     - 10 fF
-   * - every port in ``shift``
-     -
-     - 4 ns
-     - as above
+     - west (lane scan bits north)
+     - 450
+     - 10
 
-Configuration after reset
--------------------------
+In the shift mode every port has 4 ns of the 10 ns period. These budgets are
+the specification's and are fixed. The partitions' own budgets, and the
+lane's one rebudget, are in Kaposvar-ALB port budgets.
 
-Configuration goes through packets on ``cfg_in_*`` and ``cfg_out_*``, one
-packet at a time. A refused word is answered with status 2 and the register
-keeps its value. We use this sequence:
-
-#. Hold ``rst_n`` low for at least 16 cycles, then wait for
-   ``cfg_in_ready``. Reading ``SLICE_ID`` (0x414C4201) confirms the link.
-#. Write ``LANE_CTRL`` and ``GAP_TIMEOUT`` to target 4 (all lanes) before
-   traffic starts. TICK must be 1 to 15 and is written only while traffic is
-   stopped.
-#. Write ``PROBE_CTRL``, ``RTT_BOUND`` and ``PROBE_TIMEOUT`` while no
-   destination is enabled. The monitor's configuration rules are not applied
-   then, so the order among them is free.
-#. Write ``DEST_ENABLE_LO`` and ``DEST_ENABLE_HI``. Each write is checked
-   against the rules with the new count of enabled destinations.
-
-Later, the timeout is raised before more destinations are enabled or the
-interval is lengthened, and lowered only after the round has shrunk. With n
-destinations enabled, one probe round is n x 32 x ``probe_interval`` cycles,
-and a write is refused unless ``probe_timeout`` > round + ``rtt_bound`` + 512
-and (``miss_limit`` - 1) x round > ``rtt_bound`` + 512.
-
-Note that the reset values (interval 64, timeout 100,000, round trip 2,048)
-allow at most 47 destinations. At interval 64 all 64 destinations need a
-timeout above 133,632 cycles, and ``PROBE_TIMEOUT`` holds at most 131,071.
-One setting that serves all 64 destinations is below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Setting
-     - Value
-     - Check
-   * - ``probe_interval``
-     - 16
-     - round = 64 x 32 x 16 = 32,768 cycles
-   * - ``miss_limit``
-     - 4
-     - 3 x 32,768 = 98,304 > 2,560
-   * - ``RTT_BOUND``
-     - 2,048
-     -
-   * - ``PROBE_TIMEOUT``
-     - 40,000 (33.3 us)
-     - above 32,768 + 2,048 + 512 = 35,328
-
-A path that stops replying then leaves the lanes' choices within 33.3 us plus
-8 us of its last reply.
-
-Scan
-----
-
-The slice has full scan with 34 chains of at most 800 flops, shifted at
-100 MHz. ``scan_en`` also enables every clock gate while shifting.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Scan bits
-     - Chains of
-     - Pin edge
-   * - 6n to 6n+5 (n = 0 to 3)
-     - lane n
-     - north, above lane n
-   * - 24 to 29
-     - monitor
-     - west
-   * - 30 to 33
-     - top
-     - west
-   * - ``scan_en``
-     - all
-     - west
-
-``scan_en`` is registered in the top next to its pin, as every slice input
-is. The number of register stages between the pin and the flops is not yet
-given in the specification, and it will be stated with the hand-off for test
-pattern generation. Chain lengths and order are known only after placement.
-
-Floorplan
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Value
-   * - Size
-     - About 302 x 201 um (first estimate, recomputed from the first
-       synthesis)
-   * - Orientation
-     - Built and timed in R0. Lanes sit in a row along the north edge, all
-       R0, 10 um apart. The monitor is centred on the south edge
-   * - North edge
-     - ``dsc<n>_*``, ``path<n>_*`` and scan bits 6n to 6n+5, above lane n.
-       The ingress pipelines sit directly above
-   * - South edge
-     - ``prb_*`` and ``qd_*``, under the monitor. The traffic manager is
-       across a channel
-   * - West edge
-     - ``clk``, ``rst_n``, ``scan_en``, scan bits 24 to 31 and ``cfg_*``, from
-       the management fabric
-   * - Layers
-     - Signals on M1 to M7, power mesh on M8 and M9
-   * - Copies
-     - 16 per switch from one GDS
-
-No routing layer is left over the slice for chip signals, so chip routes go
-around it. Mirrored placements have not been analysed.
+Every slice port except ``clk``, ``scan_en`` and the scan chains is
+registered next to its pin, in the lane for descriptor and path ports, in the
+monitor for probe and queue-depth ports and in the top for configuration and
+reset.
 
 Power
 -----
 
+The slice has one supply domain, ``VDD`` and ``VSS``.
+
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Supplies
-     - ``VDD`` and ``VSS``, 0.63 V at SS. Slice pins planned on the M9
-       mesh
-   * - Static IR drop
-     - 1% in each partition (6.3 mV) and 2% in the top (12.6 mV), 3% per
-       rail in the slice. The chip's own drop to the slice pins is not in
-       this share
-   * - SRAM power assumed for IR
-     - 4 mW per single-port and 5 mW per two-port macro, 112 mW per slice
-       for its 24 macros
-   * - Logic power
-     - Not measured. It will come from the activity of the bench's workload
-       run
-   * - Vt
-     - LVT, RVT and SLVT, SLVT at most 25% of cells in every level
+   * - Level
+     - Supply pins
+     - Layer
+     - Shape
+   * - ``alb_slice``
+     - ``VDD``, ``VSS``
+     - M9
+     - north-south straps 1.8 um wide over the whole height, each net every
+       6 um and the two nets 3 um apart
+   * - ``alb_lane``, ``alb_monitor``
+     - ``VDD``, ``VSS``
+     - M6
+     - east-west straps 0.288 um wide across the partition, each net every
+       4.32 um, joined to the top's M7 straps
+
+The slice's straps are those that ``flow/lib/pdn_top.tcl`` draws. The
+partitions' M5 straps end on their north and south edges, and their
+abstracts list those ends as pin shapes too. The top's mesh joins the
+partitions' M6 pins through M7, and M8 and M9 carry it to the slice's pins.
+
+The specification gives each partition 1.0% of the supply for static IR drop
+and the top 2.0%, so that the slice stays within 3% per rail. The chip's own
+drop from its bumps to the slice's M9 is outside this share. Sign-off takes
+the SRAMs at the specification's 4 mW (single-port) and 5 mW (two-port)
+each, 112 mW for the slice's 24 macros, and the logic's power from the
+testbench's workload run at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR drop, worst rail
+     - Power (mW)
+     - Run
+   * - ``alb_lane``
+     - 0.25%
+     - 37.6
+     - lane_final_06
+   * - ``alb_monitor``
+     - not yet signed off
+     -
+     - monitor_final_06
+   * - ``alb_slice``
+     - not yet measured
+     -
+     - slice_final_06
+
+The slice's IR figure rests on the bump array that the specification
+assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
+``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
+pads, and the origin is half a pitch (25 um) in from the die's lower-left
+corner. Each pad that overlaps the die feeds the M9 straps of its own net at
+points 2 um apart, wherever a strap's full width lies under the pad
+(``scripts/power_sources.tcl``, which writes
+``signoff/alb_slice.sources.toml``).
+
+The chip's bump map must replace this assumption. Each of the 16 copies sits
+at its own offset to the bump grid, so its feed points, and its drop, will
+differ. The script takes the pitch, the pad size and the grid's origin
+(``BUMP_PITCH``, ``BUMP_PAD``, ``BUMP_ORIGIN_X`` and ``BUMP_ORIGIN_Y``), and
+the slice's IR check should be run again for each distinct offset.
+
+Reset and configuration
+-----------------------
+
+``rst_n`` is active low and synchronous, and it must be held low for at
+least 16 cycles with ``clk`` running. It passes three register stages on its
+way to every register of the slice, so every partition leaves reset in the
+same cycle, three cycles after the pin rises, and is in reset for exactly as
+many cycles as the pin was low. While in reset the lanes ignore descriptors
+and send no path beats, the monitor holds ``prb_req_valid`` and
+``prb_rsp_ready`` low and ignores queue depths, and the top holds
+``cfg_in_ready`` and ``cfg_out_valid`` low. The SRAMs need no initialization
+from outside, because reset clears the flags that qualify their contents and
+the monitor writes its own banks after reset.
+
+After reset, we bring up a slice in this order:
+
+#. Raise ``rst_n``. Descriptors and configuration beats in the first three
+   cycles are ignored, and ``cfg_in_ready`` is low in those cycles. The
+   first descriptor that a lane takes is the one presented in the fourth
+   cycle, and descriptors may flow from then on. Until the monitor's metrics
+   arrive, the lanes treat every path as alive and idle.
+#. The monitor spends 256 cycles initializing its banks. Its probe ports
+   stay idle and it streams no metrics until bit 0 of ``MON_STATUS`` is
+   set, but register accesses are served meanwhile.
+#. Read ``SLICE_ID`` (target 12, address 0). It returns 0x414C4201.
+#. Write ``LANE_CTRL`` and ``GAP_TIMEOUT`` to target 4, which writes all four
+   lanes, before traffic starts. TICK (1 to 15) must be written only while
+   traffic is stopped.
+#. Write ``PROBE_CTRL``, ``RTT_BOUND`` and ``PROBE_TIMEOUT`` while no
+   destination is enabled. The monitor's configuration rule is not applied
+   then, so their order is free.
+#. Write ``DEST_ENABLE_LO`` and ``DEST_ENABLE_HI``. Each write is checked
+   against the configuration rule (specification, Configuration rule) with
+   the number of destinations that it leaves enabled. A refused word is
+   answered with status 2 and the register keeps its value.
+
+Later changes must keep the rule at every step, so the timeout is raised
+before more destinations are enabled or the interval is lengthened, and
+lowered only after the round has shrunk.
+
+By the rule, the reset values (interval 16, miss limit 4, round trip
+2,048 cycles, timeout 100,000 cycles) accept any number of destinations from
+2 to 64. With one destination the round is 512 cycles, and (4 - 1) x 512 =
+1,536 is not above 2,048 + 512, so a write that enables a single destination
+is refused. A lone destination needs a longer interval (32 or more), a higher
+miss limit (7 or more) or a round-trip bound of 1,023 cycles or less.
+
+The timeout sets how soon a dead path leaves the lanes' choices, which is
+within the timeout plus 8 us of its last reply. At the reset value that is
+83.3 us plus 8 us. For all 64 destinations at interval 16 the timeout can go
+down to 35,329 cycles (above 32,768 + 2,048 + 512), and 40,000 cycles
+(33.3 us) leaves some margin.
+
+The neighbours must keep these rules, which the specification gives in full:
+
+* The ingress pipeline of each lane leaves at least one cycle without a
+  descriptor in every 126 cycles (specification, Descriptors and paths).
+  Without them a lane cannot write its metric rows or scrub its table.
+  Neither the descriptor nor the path port has backpressure, and the path
+  beat of a descriptor presented in cycle c is on the pins in cycle c+8
+  (specification, Pipeline).
+* The traffic manager returns ``dest``, ``path`` and ``stamp`` of a probe
+  unchanged, within ``RTT_BOUND`` cycles of the request's handshake and less
+  than 2^16 cycles after the request was first presented (specification,
+  Configuration rule). ``prb_req_ready`` may stay low for any time without
+  killing a path, and ``prb_rsp_ready`` is low only while the monitor's
+  four-entry reply buffer is full. The stamp is taken when a request is
+  first presented, so time with ``prb_req_ready`` low counts as latency.
+* The traffic manager may send a queue depth on ``qd_*`` in any cycle
+  outside reset, since the port is valid-only and always taken.
+
+Scan
+----
+
+The slice has full scan in 34 chains, shifted at 100 MHz in the shift mode.
+Each partition brings its own chains to slice pins. The lengths below were
+traced from each level's final database, from the scan input through the
+flops' scan inputs to the scan output, by the method of
+``scripts/check_floorplan.tcl``. The chains were regrouped by clock leaf
+after the clock tree, so their lengths differ from chain to chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice bits
+     - Chains of
+     - Pins
+     - Flops per chain, by bit
+   * - 6n to 6n+5 (n = 0 to 3)
+     - lane n
+     - north, above lane n
+     - 628, 623, 613, 654, 603, 636 (lane_final_06)
+   * - 24 to 29
+     - monitor
+     - west
+     - 787, 766, 757, 789, 727, 785 (monitor_final_06)
+   * - 30 to 33
+     - top
+     - west
+     - not yet measured (slice_final_06)
+   * - ``scan_en``
+     - every chain
+     - west
+     -
+
+A lane's chains hold 3,757 flops and the monitor's 4,611. The longest chain,
+789 flops on bit 27, is within the specification's limit of 800. A chain
+shifts from each flop's inverted output (QN) into the next flop's scan input
+through buffers only, so a chain with an odd number of flops returns its
+data inverted (lane bits 6n+1, 6n+2 and 6n+4, and monitor bits 24, 26, 27,
+28 and 29). The hand-off netlist gives the order of every chain.
+
+``scan_en`` is buffered from its pin to every scan flop and to the test
+enable of every clock gate, with no register on the way, so every gated
+register is clocked while shifting. The functional mode holds it at 0 and
+the shift mode at 1.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of every level from its final routed
+database into ``build/handoff/<level>/`` (``alb_lane``, ``alb_monitor`` and
+``alb_slice``). Every tool session reads the database and writes its own
+views only, and each view is read back once before the level's manifest is
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - The final GDS. The slice's holds the partitions' layouts.
+   * - ``<level>.lef``
+     - Abstract with signal and supply pins, and every layer that the level
+       uses blocked over the die (M1 to M6 in a partition, M1 to M9 in the
+       slice)
+   * - ``<level>.v``
+     - Netlist without fill, decap and tap cells
+   * - ``<level>.pg.v``
+     - Netlist with supply connections and every physical cell, for LVS
+   * - ``<level>.spef``
+     - Parasitics extracted from the final database with the kit's rules
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - The project's constraints in each mode, resolved to plain numbers in
+       ps and fF. They source nothing and name no path outside themselves
+   * - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - Timing model of each corner, with the scan arcs and the functional
+       ones and the level's clock tree. The slice's is written over the
+       partitions' netlists and parasitics, not over their models
+   * - ``budgets.rst``
+     - The budget table (Kaposvar-ALB port budgets), in the partitions'
+       folders only
+   * - ``manifest.txt``
+     - Run, commit, digests of the database and GDS it was built from, and
+       size and SHA-256 of every file
+   * - ``work/``
+     - Logs of every session and of the read-back
+
+The read-back checks each GDS against its LEF and, at the slice, the
+partitions' cells against their own GDS. It links the supply netlist to the
+abstracts and requires every supply pin to be connected, times every level
+in both modes at every corner from the handed-over netlist, parasitics and
+constraints, and requires each Liberty model's clock-to-output arrivals to
+lie within 2 ps of the netlist's.
+
+The chip places the slice from ``alb_slice.lef``, times it with its Liberty
+models or with its netlist and SPEF, and merges ``alb_slice.gds``. The
+partitions' views, and the budget table, are handed over with it. Every lane
+placement uses the same constraint set, frozen since the lane's rebudget
+(lane_final_03).
+
+The kit's SRAMs have no layout, so their GDS cells are empty (two in the
+lane, one in the monitor). The Liberty models carry no power and no supply
+pins, and one SPEF serves every timing corner, because the kit's extraction
+rules hold one corner.
+
+``make handoff`` was last run as hand-off run handoff_01 (run record
+handoff_01), on the layouts of lane_final_05, monitor_final_05 and
+slice_final_05. It has not been run on the layouts of the runs above.
+
+Estimates and open items
+------------------------
+
+The kit's SRAMs have a typical view only, which serves every corner with a
+10% derate. Figures that rest on it are estimates:
+
+* setup and hold slack on every path into or out of an SRAM, in the
+  partitions and in flat timing of the slice,
+* every power and IR figure, since the SRAMs' power is the specification's
+  assumption and not a view's.
+
+The slice's IR figure is an estimate for a second reason, the assumed bump
+array (Power).
+
+The insertion delays and the models' port arcs pass through no SRAM. The
+slice's ports are registered next to their pins, so no port arc of a model
+touches an SRAM, and only the SRAMs' clock pin loads on their leaf buffers
+come from the typical view.
+
+Not done yet:
+
+* the slice's figures on slice_final_06 (outline, partition and pin
+  coordinates, insertion delays, the top's chains, IR drop and power), and
+  the monitor's sign-off,
+* the slice's IR check on the chip's bump map, for each offset of the 16
+  copies to the bump grid,
+* timing of a mirrored copy,
+* ``make handoff`` on the layouts of lane_final_06, monitor_final_06 and
+  slice_final_06.
