@@ -61,3 +61,4 @@ lane_grt_08,alb_lane,global route (metric table clocked with the clock gates),-1
 monitor_place_08,alb_monitor,"place (sweep marks; frozen outline kept, 63.5% placed)",0.1,0.0,-7.9,0,,6796,,,,
 monitor_grt_07,alb_monitor,global route (chains regrouped; SRAMs one level up),-1.2,-2.3,15.0,0,,6989,,,,
 lane_final_06,alb_lane,final (scan_en setup untimed in the flow; slew ECO on every near net; SIGNOFF PASS),27.6,0.0,10.9,0,0,6606,27.6,10.0,3599.6,10.0
+monitor_final_06,alb_monitor,final (sweep marks; frozen outline at 65.3%; SRAMs one level up; SIGNOFF PASS; own clock check 69.6 ps at the root input),23.5,0.0,8.9,0,0,6995,23.5,9.3,3483.8,9.3

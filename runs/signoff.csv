@@ -17,18 +17,18 @@ alb_lane,wire_length_um,168357
 alb_monitor,bench_dead_path_us,7.277
 alb_monitor,bench_decision_rate_gps,4.7638
 alb_monitor,bench_latency_cycles,7
-alb_monitor,cell_area_um2,3697.28
+alb_monitor,cell_area_um2,4185.96
 alb_monitor,core_area_um2,10704.1
 alb_monitor,die_area_um2,10860.9
 alb_monitor,excepted_endpoints,0
 alb_monitor,exceptions,1
-alb_monitor,hold_slack_ns,0.011105
+alb_monitor,hold_slack_ns,0.009291
 alb_monitor,period_ns,0.833
-alb_monitor,power_mw,28.127
-alb_monitor,setup_slack_ns,0.009914
-alb_monitor,synth_cells,26130
-alb_monitor,timed_endpoints,18963
-alb_monitor,wire_length_um,143360
+alb_monitor,power_mw,32.0713
+alb_monitor,setup_slack_ns,0.02349
+alb_monitor,synth_cells,29431
+alb_monitor,timed_endpoints,23883
+alb_monitor,wire_length_um,147410
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7
