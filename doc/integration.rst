@@ -9,13 +9,11 @@ notes give what the chip team needs to place, supply, clock, configure and
 test it. Ports and registers are described in the Kaposvar-ALB interface, and
 the function in the Kaposvar-ALB slice specification.
 
-Layout figures come from the final layouts of runs lane_final_06 and
-monitor_final_06. We read the outlines, pins, clock insertion delays and scan
-chains from each level's final database, netlist and parasitics with
-OpenROAD and OpenSTA sessions that only read them. Power and IR figures are
-those of each level's sign-off. The slice's own layout (slice_final_06) was
-still being built on these partitions, so its figures are marked as not yet
-measured.
+Layout figures come from the final layouts of runs lane_final_06,
+monitor_final_06 and slice_final_06. We read the outlines, pins, clock
+insertion delays and scan chains from each level's final database, netlist
+and parasitics with OpenROAD and OpenSTA sessions that only read them. Power
+and IR figures are those of each level's sign-off.
 
 Outline
 -------
@@ -39,26 +37,53 @@ Outline
      - 10,861 at most
      - monitor_final_06
    * - ``alb_slice``
-     - not yet measured
-     - not yet measured
+     - 327.360 x 220.590
+     - 72,212.3
      - 72,511 at most
      - slice_final_06
 
-The die sizes are those of each level's final database and abstract. The
-lane is smaller than in lane_final_05 (74.443 x 148.346 um), because its
-synthesis gave fewer cells at the same starting utilization. The slice's die
-follows from the partitions' sizes. Its core is four lane widths and three
-10 um channels wide, and as many whole rows tall as the lane, the band, the
-monitor and the two strips of port buffers need.
+The die sizes are those of each level's final database. The lane is
+smaller than in lane_final_05 (74.443 x 148.346 um), because its synthesis
+gave fewer cells at the same starting utilization. The monitor keeps its
+outline through a fixed die size in its configuration, so it starts at
+61.0% utilization against the planned 56% (monitor_final_06). The slice's
+die follows from the partitions' sizes. Its core is four lane widths and
+three 10 um channels wide, and as many whole rows tall as the lane, the
+band, the monitor and the two strips of port buffers need, so it is smaller
+than in slice_final_05 (328.312 x 220.860 um).
 
-The lanes stand in a row along the north edge, all in R0, with channels of
-at most 10 um between them. The monitor, also in R0, is centred under them on
-the south edge. The band of at most 10 um between the monitor and the lanes
-holds the top's distribution registers, its register-bus links and the clock
-trunk, and the areas west and east of the monitor hold the configuration
-decoder and the rest of the top's logic. A strip of four rows above the lanes
-and one of three rows under the monitor hold the top's port buffers. The
-partitions' coordinates in the slice are not yet measured.
+Every partition is placed in R0. Coordinates are in um from the slice's
+lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left
+     - Upper right
+   * - ``u_lane0``
+     - 0.288, 71.328
+     - 74.493, 219.198
+   * - ``u_lane1``
+     - 84.480, 71.328
+     - 158.685, 219.198
+   * - ``u_lane2``
+     - 168.672, 71.328
+     - 242.877, 219.198
+   * - ``u_lane3``
+     - 252.864, 71.328
+     - 327.069, 219.198
+   * - ``u_monitor``
+     - 73.728, 1.104
+     - 253.705, 61.450
+
+The lanes stand in a row along the north edge, 9.987 um apart. The monitor
+is centred under them on the south edge. The 9.878 um band between the
+monitor and the lanes holds the top's distribution registers, its
+register-bus links and the clock trunk, and the areas west and east of the
+monitor hold the configuration decoder and the rest of the top's logic. A
+strip of four rows above the lanes and one of three rows under the monitor
+hold the top's port buffers.
 
 The slice was built and timed in R0 only. A mirrored copy would use the same
 GDS and LEF, but its timing has not been checked, and a copy mirrored about
@@ -72,10 +97,10 @@ routes signals on M1 to M7 and carries its power mesh on M8 and M9.
 Pins
 ----
 
-Signal pins are on three edges, none on the east edge. Each north and south
-pin stands right over the partition pin that its net reaches
-(``flow/alb_slice/pins.tcl``), so its position is the partition's position
-plus the pin's offset in the partition. The LEF gives every pin's shape.
+Signal pins are on three edges, none on the east edge. Positions are pin
+centres in um along the edge, from the slice's west edge for the north and
+south edges and from its south edge for the west edge. The LEF gives every
+pin's shape.
 
 .. list-table::
    :header-rows: 1
@@ -83,38 +108,55 @@ plus the pin's offset in the partition. The LEF gives every pin's shape.
    * - Edge
      - Ports
      - Layer
-     - Position
+     - Position (um)
    * - north
-     - ``dsc<n>_*``, ``path<n>_*``, ``scan_in[6n+5:6n]``,
-       ``scan_out[6n+5:6n]``
+     - ``dsc0_*``, ``path0_*``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - M5
-     - over lane n's north pins
+     - 10.860 to 63.900
+   * - north
+     - the same for lane 1, bits 11 to 6
+     - M5
+     - 95.052 to 148.092
+   * - north
+     - the same for lane 2, bits 17 to 12
+     - M5
+     - 179.244 to 232.284
+   * - north
+     - the same for lane 3, bits 23 to 18
+     - M5
+     - 263.436 to 316.476
    * - south
      - ``prb_req_*``
      - M5
-     - over the monitor's, under its west pair of banks
+     - 93.372 to 144.108
    * - south
      - ``prb_rsp_*``, ``qd_*``
      - M5
-     - over the monitor's, under its east pair of banks
+     - 182.940 to 234.492
    * - west
-     - ``cfg_in_*``, ``cfg_out_*``, ``rst_n``, ``scan_en``,
-       ``scan_in[33:24]``, ``scan_out[33:24]``, from south to north
+     - ``cfg_in_*``, ``cfg_out_*``
      - M4
-     - beside the monitor, from 2 um above the south edge to 1 um under the
-       band
+     - 2.172 to 51.996
+   * - west
+     - ``rst_n``, ``scan_en``
+     - M4
+     - 52.380 and 52.764
+   * - west
+     - ``scan_in[33:24]``, ``scan_out[33:24]``
+     - M4
+     - 53.148 to 60.252
    * - west
      - ``clk``
      - M4
-     - in the band
+     - 66.444, in the band
 
-The order of a lane's pins at the slice is therefore the lane's own, from
-west to east ``dsc_cand``, ``dsc_dest``, ``dsc_hash``, ``dsc_len``,
-``dsc_tag``, ``dsc_valid``, ``path_id``, ``path_none``, ``path_tag``,
-``path_valid``, then the scan inputs and outputs. The ingress pipeline of
-lane n sits directly above these pins, and the traffic manager across a
-channel under the south pins. The slice's pin coordinates are not yet
-measured.
+Each north and south pin stands right over the partition pin that its net
+reaches (``flow/alb_slice/pins.tcl``), so the order of a lane's pins at the
+slice is the lane's own, from west to east ``dsc_cand``, ``dsc_dest``,
+``dsc_hash``, ``dsc_len``, ``dsc_tag``, ``dsc_valid``, ``path_id``,
+``path_none``, ``path_tag``, ``path_valid``, then the scan inputs and
+outputs. The ingress pipeline of lane n sits directly above these pins, and
+the traffic manager across a channel under the south pins.
 
 The partitions' own pins are all on M5. Positions are pin centres in um from
 the partition's west edge.
@@ -168,6 +210,72 @@ the figure from which the port budgets count. SRAM clock pins and clock gates
 are not counted. Each cell gives the mean, with the earliest and latest flop
 in parentheses.
 
+.. list-table:: From the slice's clock pin (slice_final_06)
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - SS, 0.63 V, 100 C (ps)
+     - TT, 0.70 V, 25 C (ps)
+     - FF, 0.77 V, 0 C (ps)
+   * - Slice, every flop
+     - 21,061
+     - 523.6 (478.3 to 558.9)
+     - 397.8 (361.6 to 427.1)
+     - 325.5 (294.1 to 351.1)
+   * - Slice, the top's own flops
+     - 1,422
+     - 503.8 (478.3 to 558.9)
+     - 382.2 (361.6 to 427.1)
+     - 312.0 (294.1 to 351.1)
+   * - Slice, flops of ``u_lane0``
+     - 3,757
+     - 532.4 (520.8 to 549.9)
+     - 404.7 (392.9 to 415.9)
+     - 331.7 (320.0 to 340.1)
+   * - Slice, flops of ``u_lane1``
+     - 3,757
+     - 531.4 (519.8 to 548.9)
+     - 403.8 (392.0 to 415.0)
+     - 330.8 (319.2 to 339.3)
+   * - Slice, flops of ``u_lane2``
+     - 3,757
+     - 533.6 (522.0 to 551.0)
+     - 405.7 (393.9 to 416.9)
+     - 332.5 (320.9 to 341.0)
+   * - Slice, flops of ``u_lane3``
+     - 3,757
+     - 531.6 (520.0 to 549.1)
+     - 403.7 (392.0 to 414.9)
+     - 330.7 (319.1 to 339.2)
+   * - Slice, flops of ``u_monitor``
+     - 4,611
+     - 501.7 (493.3 to 514.6)
+     - 381.1 (374.5 to 392.6)
+     - 310.2 (304.5 to 321.3)
+
+We measured these with OpenSTA, one corner a session, on the final netlists
+and parasitics of every level, each partition's read once for each of its
+instances, as ``scripts/clock_tree_check.tcl`` loads them, and took each
+flop's arrivals as the sign-off command's SDC helper takes them. The top's
+flops and the monitor's are clocked about 30 ps before the lanes' in this
+layout, and the top's flops spread over 80 ps at SS. With the 5% OCV derate
+the mean late arrival over every flop is 559.0 ps at SS, 424.1 ps at TT and
+346.5 ps at FF, which is what the project's own clock check takes.
+
+The port budgets count from the clock at a register of the top near the mean
+of the top's own flops, which is 503.8 ps after the ``clk`` pin at SS. The
+chip's tree should therefore reach a slice's ``clk`` pin that much ahead of
+the chip registers that face that slice, so that both sides are clocked
+together. The hand-off Liberty models carry the slice's own tree as
+clock-tree arcs.
+
+Each partition was measured the same way from its own ``clk`` pin on its own
+final netlist and parasitics. These means equal the mean flop arrival that
+the partition's views step writes beside its Liberty views
+(``alb_lane_slow.clock`` and the others), on which the top's tree balances
+the partition.
+
 .. list-table:: From a partition's own clock pin
    :header-rows: 1
 
@@ -187,30 +295,12 @@ in parentheses.
      - 160.2 (153.6 to 171.7)
      - 127.4 (121.7 to 138.5)
 
-We measured these with OpenSTA, one corner a session, on each level's final
-netlist and parasitics, loaded as ``scripts/clock_tree_check.tcl`` loads
-them, and took each flop's arrivals as the sign-off command's SDC helper
-takes them. The means equal the mean flop arrival that each partition's
-views step writes beside its Liberty views (``alb_lane_slow.clock`` and the
-others), which the top's tree balances on.
-
-The insertion delay from the slice's ``clk`` pin, to every flop and to the
-flops of each partition instance, is not yet measured. It will be measured
-the same way on slice_final_06, with each partition's netlist and parasitics
-read once for each of its instances.
-
-The port budgets count from the clock at the slice's registers. The chip's
-tree should therefore reach a slice's ``clk`` pin one insertion delay (the
-slice's mean) ahead of the chip registers that face that slice, so that both
-sides are clocked together. The hand-off Liberty models carry the slice's own
-tree as clock-tree arcs.
-
 Port budgets
 ------------
 
 The slice is timed with these external delays. Each budget is the time that
 the chip may take outside the slice, counted from the clock edge at the
-slice's registers (the mean insertion delay), not from the ``clk`` pin.
+top's registers (their mean insertion delay), not from the ``clk`` pin.
 Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see the load shown.
 
 .. list-table::
@@ -258,15 +348,14 @@ The slice has one supply domain, ``VDD`` and ``VSS``.
      - ``VDD``, ``VSS``
      - M9
      - north-south straps 1.8 um wide over the whole height, each net every
-       6 um and the two nets 3 um apart
+       6 um and the two nets 3 um apart (54 ``VDD`` and 55 ``VSS``)
    * - ``alb_lane``, ``alb_monitor``
      - ``VDD``, ``VSS``
      - M6
      - east-west straps 0.288 um wide across the partition, each net every
        4.32 um, joined to the top's M7 straps
 
-The slice's straps are those that ``flow/lib/pdn_top.tcl`` draws. The
-partitions' M5 straps end on their north and south edges, and their
+The partitions' M5 straps end on their north and south edges, and their
 abstracts list those ends as pin shapes too. The top's mesh joins the
 partitions' M6 pins through M7, and M8 and M9 carry it to the slice's pins.
 
@@ -289,8 +378,8 @@ testbench's workload run at TT.
      - 37.6
      - lane_final_06
    * - ``alb_monitor``
-     - not yet signed off
-     -
+     - 0.26%
+     - 32.1
      - monitor_final_06
    * - ``alb_slice``
      - not yet measured
@@ -301,10 +390,12 @@ The slice's IR figure rests on the bump array that the specification
 assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
 ``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
 pads, and the origin is half a pitch (25 um) in from the die's lower-left
-corner. Each pad that overlaps the die feeds the M9 straps of its own net at
-points 2 um apart, wherever a strap's full width lies under the pad
-(``scripts/power_sources.tcl``, which writes
-``signoff/alb_slice.sources.toml``).
+corner. On the die of slice_final_06 that gives 35 pads that overlap the
+slice, seven columns by five rows, 18 for ``VDD`` and 17 for ``VSS``. The
+fifth row is centred 4.41 um beyond the north edge. Each pad feeds the M9
+straps of its own net at points 2 um apart, wherever a strap's full width
+lies under the pad, 192 points for each net (``scripts/power_sources.tcl``,
+which writes ``signoff/alb_slice.sources.toml``).
 
 The chip's bump map must replace this assumption. Each of the 16 copies sits
 at its own offset to the bump grid, so its feed points, and its drop, will
@@ -399,7 +490,7 @@ after the clock tree, so their lengths differ from chain to chain.
    * - Slice bits
      - Chains of
      - Pins
-     - Flops per chain, by bit
+     - Flops per chain, lowest bit first
    * - 6n to 6n+5 (n = 0 to 3)
      - lane n
      - north, above lane n
@@ -411,18 +502,21 @@ after the clock tree, so their lengths differ from chain to chain.
    * - 30 to 33
      - top
      - west
-     - not yet measured (slice_final_06)
+     - 377, 332, 366, 347 (slice_final_06)
    * - ``scan_en``
      - every chain
      - west
      -
 
-A lane's chains hold 3,757 flops and the monitor's 4,611. The longest chain,
-789 flops on bit 27, is within the specification's limit of 800. A chain
-shifts from each flop's inverted output (QN) into the next flop's scan input
-through buffers only, so a chain with an odd number of flops returns its
-data inverted (lane bits 6n+1, 6n+2 and 6n+4, and monitor bits 24, 26, 27,
-28 and 29). The hand-off netlist gives the order of every chain.
+The chains hold 21,061 flops, 3,757 in each lane, 4,611 in the monitor and
+1,422 in the top. The longest chain, 789 flops on bit 27, is within the
+specification's limit of 800. A chain shifts from each flop's inverted
+output (QN) into the next flop's scan input through buffers only, and the
+top adds only buffers between the slice's scan pins and the partitions', so
+a chain with an odd number of flops returns its data inverted. These are
+bits 6n+1, 6n+2 and 6n+4 of every lane, bits 24 and 26 to 29 of the monitor
+and bits 30 and 33 of the top. The hand-off netlist gives the order of every
+chain.
 
 ``scan_en`` is buffered from its pin to every scan flop and to the test
 enable of every clock gate, with no register on the way, so every gated
@@ -514,9 +608,8 @@ come from the typical view.
 
 Not done yet:
 
-* the slice's figures on slice_final_06 (outline, partition and pin
-  coordinates, insertion delays, the top's chains, IR drop and power), and
-  the monitor's sign-off,
+* the slice's IR drop and power on slice_final_06, whose sign-off was
+  still running,
 * the slice's IR check on the chip's bump map, for each offset of the 16
   copies to the bump grid,
 * timing of a mirrored copy,
