@@ -715,10 +715,16 @@ Changes after the freeze:
      - 327.726 x 220.320
      - slice_place_07
 
+The final layouts stay within these areas. The lane is 74.205 x 147.870 um
+(lane_final_06), because its synthesis gave fewer cells at the same starting
+utilization. The monitor keeps 179.977 x 60.346 um through a fixed die size,
+and starts at 61.0% utilization (monitor_final_06). The slice is sized from
+the partitions and is 327.360 x 220.590 um (slice_final_06).
+
 The lanes sit in a row at the north edge, all in orientation R0, at most
 10 um apart, each under its own ``dsc<n>_`` and ``path<n>_`` pins. The monitor
 is centred below them, at the south edge and up to 10 um under the lanes (the
-core is whole rows tall, so the band is 9.69 um), with its ``prb_*``
+core is whole rows tall, so the band is 9.88 um in slice_final_06), with its ``prb_*``
 and ``qd_*`` pins over the slice's. A strip of four rows (1.08 um) above the
 lanes and one of three rows (0.81 um) under the monitor hold one buffer for
 every slice port that meets a partition pin, so every port that switches has
