@@ -39,7 +39,10 @@ Sign-off
 passed; frozen, antenna, rebuilt, levels, faults and record not applicable),
 and the own checks passed: floorplan (56.1% at synthesis, SLVT 16.2%, chains
 of 603 to 654), channels, clock tree (worst pin slew 51.1 ps at SS, port
-registers +19.4 ps from the mean at SS) and scan shift.
+registers +19.4 ps from the mean at SS) and scan shift. The bench was still
+being extended while that run read it, so ``make lane-signoff`` was run once
+more on the final bench, without ``--record``: SIGNOFF PASS with 29 checks
+passed, the record check among them, and the same figures.
 
 .. list-table::
    :header-rows: 1
