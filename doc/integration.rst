@@ -382,8 +382,8 @@ testbench's workload run at TT.
      - 32.1
      - monitor_final_06
    * - ``alb_slice``
-     - not yet measured
-     -
+     - 1.33% on ``VDD``, over the monitor (0.99% on ``VSS``)
+     - 186.6
      - slice_final_06
 
 The slice's IR figure rests on the bump array that the specification
@@ -608,8 +608,6 @@ come from the typical view.
 
 Not done yet:
 
-* the slice's IR drop and power on slice_final_06, whose sign-off was
-  still running,
 * the slice's IR check on the chip's bump map, for each offset of the 16
   copies to the bump grid,
 * timing of a mirrored copy,
