@@ -62,3 +62,6 @@ monitor_place_08,alb_monitor,"place (sweep marks; frozen outline kept, 63.5% pla
 monitor_grt_07,alb_monitor,global route (chains regrouped; SRAMs one level up),-1.2,-2.3,15.0,0,,6989,,,,
 lane_final_06,alb_lane,final (scan_en setup untimed in the flow; slew ECO on every near net; SIGNOFF PASS),27.6,0.0,10.9,0,0,6606,27.6,10.0,3599.6,10.0
 monitor_final_06,alb_monitor,final (sweep marks; frozen outline at 65.3%; SRAMs one level up; SIGNOFF PASS; own clock check 69.6 ps at the root input),23.5,0.0,8.9,0,0,6995,23.5,9.3,3483.8,9.3
+slice_place_08,alb_slice,place (lane_final_06 and monitor_final_06 views),50.8,0.0,-7.7,0,,55602,,,,
+slice_grt_06,alb_slice,global route (chains regrouped; 1642 hold buffers in the tree step),1.8,0.0,20.0,0,,55810,,,,
+slice_final_06,alb_slice,final (views without the early timing query; 14 broadcast nets split by the ECO; SIGNOFF PASS; flat pass),36.0,0.0,11.5,0,0,55818,51.8,4.1,1347.0,4.1

@@ -32,15 +32,15 @@ alb_monitor,wire_length_um,147410
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7
-alb_slice,cell_area_um2,1112.56
-alb_slice,core_area_um2,72204.6
-alb_slice,die_area_um2,72511
+alb_slice,cell_area_um2,1066.02
+alb_slice,core_area_um2,71914.1
+alb_slice,die_area_um2,72212.3
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,1
-alb_slice,hold_slack_ns,0.006155
+alb_slice,hold_slack_ns,0.004063
 alb_slice,period_ns,0.833
-alb_slice,power_mw,183.085
-alb_slice,setup_slack_ns,0.019523
-alb_slice,synth_cells,4631
+alb_slice,power_mw,186.599
+alb_slice,setup_slack_ns,0.051824
+alb_slice,synth_cells,4675
 alb_slice,timed_endpoints,9012
-alb_slice,wire_length_um,70297.2
+alb_slice,wire_length_um,73090.8
