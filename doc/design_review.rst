@@ -274,7 +274,9 @@ Findings
      - The monitor keeps its frozen outline and starts above 56%. The
        chip's outline is kept over the partition's starting utilization.
      - Floorplan check and sign-off's die-area goal on the monitor
-     - see monitor_final_06
+     - the die-area goals pass at the monitor (10,860.9 um2) and the slice
+       (72,212.3 um2); the floorplan check fails at 61.0% starting
+       utilization and stands in the pending list (monitor_final_06)
    * - 21
      - When many paths die in one pass, a bank's sweep changes take every
        write slot for about a pass, and probe replies wait in the bank's
