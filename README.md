@@ -107,8 +107,10 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   beside the flow's own figure (runs/scan_en_flow_01.rst).
 - The partitions' timing views are written without a timing query before the
   model, which had put their clock-to-output up to 30 ps late.
-- `make handoff` builds and reads back every hand-off view
-  (runs/handoff_01.rst, on the previous layouts).
+- `make handoff` builds every hand-off view from the final databases and
+  reads each back (runs/handoff_01.rst), on this round's layouts too
+  (runs/handoff_02.rst). doc/integration.rst gives the outlines, pins,
+  clock insertion, supplies, scan chains and hand-off list of these layouts.
 
 ## What is open
 
