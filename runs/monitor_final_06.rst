@@ -43,7 +43,8 @@ Sign-off
 --------
 
 ``make monitor-signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS (28 checks
-passed). Channels and scan shift passed. Two own checks failed:
+passed), and a second complete run without ``--record`` gave SIGNOFF PASS
+with 29, the record check among them. Channels and scan shift passed. Two own checks failed:
 
 - floorplan: ``FAIL utilization_start synthesized netlist 6527 um2 is 61.0%
   of the core, target 56%`` (above);
