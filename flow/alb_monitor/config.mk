@@ -23,6 +23,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Six chains on scan_in[5:0] and scan_out[5:0]
 export SCAN_CHAIN_BITS = 0 1 2 3 4 5
 
+# The clock port drives a chain of buffers from its pin to the tree's root
+# (flow/lib/cts_done.tcl), as in the lane. Without it the tree put its root
+# 103 um from the pin, and the port's wire gave the root buffer's input
+# 69.6 ps of slew at SS against 60 (runs/monitor_final_06.rst).
+export CLOCK_PORT_NAME = clk
+export CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_PORT_STEP = 40
+
 # SRAM CLOCK
 # The monitor's worst paths run from the banks' read data into the update
 # and judge logic (monitor_final_05: rd_out at 488 ps of 833), and the SRAMs

@@ -107,6 +107,13 @@ export TOP_CLOCK_SLEW_TARGET = 35
 # Leaf groups of top registers more than this many ps before their mean get a
 # delay buffer (flow/lib/top_clock_done.tcl)
 export TOP_CLOCK_GROUP_EARLY = 18
+# The partitions' registers are aimed this many ps from the top registers' mean
+# in the placement estimate, each within 10 ps of it. Routing added 10.4 ps to
+# the lanes' branches against that estimate in slice_final_06 (pin arrival
+# 256.2 ps estimated, 266.6 ps routed, midway between early and late at SS),
+# and the lanes hold 69% of all flops, so the mean of all flops follows them:
+# aimed 10 ps early, they come within 10 ps of the top's registers once routed.
+export TOP_CLOCK_BALANCE_AIM = -10
 export PRE_CTS_TCL  = $(FLOW_LIB)/top_clock.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/top_clock_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

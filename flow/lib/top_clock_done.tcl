@@ -248,10 +248,13 @@ foreach inst [$block getInsts] {
     dict set partitions [$inst getName] [insertion_delay [[$inst getMaster] getName]]
   }
 }
-# The partitions are balanced against the middle of the top's leaf groups,
-# which is where the mean of all flops should fall for the port registers on
-# either side to be within the skew limit. balance_offset is that middle less
-# the top registers' mean; it stays when the whole top tree is delayed.
+# The partitions are balanced TOP_CLOCK_BALANCE_AIM ps from the top registers'
+# mean in the placement estimate; balance_offset is that aim, and it stays when
+# the whole top tree is delayed. Up to slice_final_06 the aim was the middle of
+# the top's leaf groups, 11.1 ps after their mean, and routing then added about
+# 10 ps to the lanes' branches: in the flat clock at SS the lanes' registers,
+# 69% of all flops, came 30 ps after the top's, and four top port registers
+# fell 32.4 ps before the mean of all flops (runs/slice_final_06.rst).
 set balance_offset 0.0
 proc lateness {} {
   global partitions balance_offset
@@ -298,8 +301,7 @@ set groups [leaf_groups]
 set spread [expr {[tcl::mathfunc::max {*}[dict values $groups]] - [tcl::mathfunc::min {*}[dict values $groups]]}]
 puts [format "balance: %d delay buffers on early leaf groups, now %.1f ps apart" $group_delays $spread]
 
-set balance_offset [expr {([tcl::mathfunc::max {*}[dict values $groups]] +
-  [tcl::mathfunc::min {*}[dict values $groups]]) / 2 - [top_mean_arrival]}]
+set balance_offset [expr {double($::env(TOP_CLOCK_BALANCE_AIM))}]
 puts [format "balance: partitions balanced %+.1f ps from the top registers' mean" $balance_offset]
 report_balance before
 for {set count 0} {$count < $most_buffers} {incr count} {
