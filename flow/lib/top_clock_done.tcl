@@ -120,29 +120,18 @@ proc halfway_buffer {driver iterm index} {
   $iterm disconnect
   $iterm connect $net
 }
-# A driver whose stronger size left its slew unchanged has a wire too long
-# for any size: slice_final_07's loop stopped there, with 84.8 ps on an 86 um
-# net to a clock gate, and the extracted slew reached 85.5 ps at SS. Such a
-# driver is split or buffered halfway instead; the loop stops only when a split
-# or a halfway buffer changes nothing.
 set clock_repairs 0
 set last_repair ""
-set wire_bound {}
 for {set round 0} {$round < 80} {incr round} {
   lassign [worst_clock_net] slew inst loads
   if {$slew eq "" || $slew <= $clock_slew_target} break
   if {[list [$inst getName] $slew] eq $last_repair} {
-    if {[dict exists $wire_bound [$inst getName]]} {
-      puts [format "clock slew: %.1f ps behind %s unchanged by the last repair, left" $slew [$inst getName]]
-      break
-    }
-    puts [format "clock slew: %.1f ps behind %s unchanged by a stronger size, split instead" $slew [$inst getName]]
-    dict set wire_bound [$inst getName] 1
+    puts [format "clock slew: %.1f ps behind %s unchanged by the last repair, left" $slew [$inst getName]]
+    break
   }
   set last_repair [list [$inst getName] $slew]
   set master [[$inst getMaster] getName]
-  if {![dict exists $wire_bound [$inst getName]] &&
-      [dict exists $clock_upsizes $master] && [dict get $clock_upsizes $master] ne $master} {
+  if {[dict exists $clock_upsizes $master] && [dict get $clock_upsizes $master] ne $master} {
     set stronger [dict get $clock_upsizes $master]
     replace_cell [$inst getName] $stronger
     puts [format "clock slew: %.1f ps behind %s, %s to %s" $slew [$inst getName] $master $stronger]
