@@ -131,19 +131,31 @@ for {set round 0} {$round < 80} {incr round} {
   }
   set last_repair [list [$inst getName] $slew]
   set master [[$inst getMaster] getName]
+  # The driver's output slew is read before each repair and again after the
+  # parasitics estimate that follows it. Without those readings the loads'
+  # slews read the same after a swap (in the release build the loop stopped
+  # at once, with 84.8 ps behind clkbuf_leaf_1_clk_top_out); with them the
+  # swap took that net to 72.9 ps (runs/slice_clock_slew_01.rst).
+  set before [get_property [get_pins [$inst getName]/Y] slew_max]
   if {[dict exists $clock_upsizes $master] && [dict get $clock_upsizes $master] ne $master} {
     set stronger [dict get $clock_upsizes $master]
     replace_cell [$inst getName] $stronger
-    puts [format "clock slew: %.1f ps behind %s, %s to %s" $slew [$inst getName] $master $stronger]
+    set action [format "%s to %s" $master $stronger]
+    set new_drivers [list [$inst getName]]
   } elseif {[llength $loads] >= 2} {
     set moved [clone_driver $inst $loads $round]
-    puts [format "clock slew: %.1f ps behind %s (%s), %d of %d loads to a copy" \
-      $slew [$inst getName] $master $moved [llength $loads]]
+    set action [format "(%s), %d of %d loads to a copy" $master $moved [llength $loads]]
+    set new_drivers [list [$inst getName] clkbuf_clone_$round]
   } else {
     halfway_buffer $inst [lindex $loads 0] $round
-    puts [format "clock slew: %.1f ps behind %s (%s), one load, buffer halfway" $slew [$inst getName] $master]
+    set action [format "(%s), one load, buffer halfway" $master]
+    set new_drivers [list [$inst getName] clkbuf_half_$round]
   }
   incr clock_repairs
+  estimate_parasitics -placement
+  set after [lmap name $new_drivers {format %.1f [get_property [get_pins $name/Y] slew_max]}]
+  puts [format "clock slew: %.1f ps behind %s %s, output %.1f to %s ps" \
+    $slew [$inst getName] $action $before [join $after /]]
   estimate_parasitics -placement
 }
 lassign [worst_clock_net] slew
