@@ -9,8 +9,9 @@ notes give what the chip team needs to place, supply, clock, configure and
 test it. Ports and registers are described in the Kaposvar-ALB interface, and
 the function in the Kaposvar-ALB slice specification.
 
-Layout figures come from the final layouts of runs lane_final_06,
-monitor_final_06 and slice_final_06. We read the outlines, pins, clock
+Layout figures come from the final layouts of release 1.0, lane_final_07,
+monitor_final_07 and slice_final_07, built by one ``make signoff`` in a
+clean checkout (runs/signoff_clean_02.rst). We read the outlines, pins, clock
 insertion delays and scan chains from each level's final database, netlist
 and parasitics with OpenROAD and OpenSTA sessions that only read them. Power
 and IR figures are those of each level's sign-off.
@@ -30,23 +31,23 @@ Outline
      - 74.205 x 147.870
      - 10,972.7
      - 11,044 at most
-     - lane_final_06
+     - lane_final_07
    * - ``alb_monitor``
      - 179.977 x 60.346
      - 10,860.9
      - 10,861 at most
-     - monitor_final_06
+     - monitor_final_07
    * - ``alb_slice``
      - 327.360 x 220.590
      - 72,212.3
      - 72,511 at most
-     - slice_final_06
+     - slice_final_07
 
 The die sizes are those of each level's final database. The lane is
 smaller than in lane_final_05 (74.443 x 148.346 um), because its synthesis
 gave fewer cells at the same starting utilization. The monitor keeps its
 outline through a fixed die size in its configuration, so it starts at
-61.0% utilization against the planned 56% (monitor_final_06). The slice's
+61.0% utilization against the planned 56% (monitor_final_07). The slice's
 die follows from the partitions' sizes. Its core is four lane widths and
 three 10 um channels wide, and as many whole rows tall as the lane, the
 band, the monitor and the two strips of port buffers need, so it is smaller
@@ -210,7 +211,7 @@ the figure from which the port budgets count. SRAM clock pins and clock gates
 are not counted. Each cell gives the mean, with the earliest and latest flop
 in parentheses.
 
-.. list-table:: From the slice's clock pin (slice_final_06)
+.. list-table:: From the slice's clock pin (slice_final_07)
    :header-rows: 1
 
    * - Flops
@@ -220,51 +221,52 @@ in parentheses.
      - FF, 0.77 V, 0 C (ps)
    * - Slice, every flop
      - 21,061
-     - 523.6 (478.3 to 558.9)
-     - 397.8 (361.6 to 427.1)
-     - 325.5 (294.1 to 351.1)
+     - 494.3 (479.4 to 519.4)
+     - 374.3 (361.6 to 393.7)
+     - 305.3 (293.2 to 320.7)
    * - Slice, the top's own flops
      - 1,422
-     - 503.8 (478.3 to 558.9)
-     - 382.2 (361.6 to 427.1)
-     - 312.0 (294.1 to 351.1)
+     - 500.0 (483.8 to 519.4)
+     - 376.7 (364.6 to 393.7)
+     - 305.5 (295.9 to 320.7)
    * - Slice, flops of ``u_lane0``
      - 3,757
-     - 532.4 (520.8 to 549.9)
-     - 404.7 (392.9 to 415.9)
-     - 331.7 (320.0 to 340.1)
+     - 495.6 (484.0 to 513.1)
+     - 375.3 (363.5 to 386.5)
+     - 306.5 (294.9 to 315.0)
    * - Slice, flops of ``u_lane1``
      - 3,757
-     - 531.4 (519.8 to 548.9)
-     - 403.8 (392.0 to 415.0)
-     - 330.8 (319.2 to 339.3)
+     - 497.1 (485.5 to 514.6)
+     - 376.8 (365.0 to 388.0)
+     - 307.9 (296.3 to 316.4)
    * - Slice, flops of ``u_lane2``
      - 3,757
-     - 533.6 (522.0 to 551.0)
-     - 405.7 (393.9 to 416.9)
-     - 332.5 (320.9 to 341.0)
+     - 496.5 (484.9 to 513.9)
+     - 376.8 (365.0 to 388.0)
+     - 308.1 (296.5 to 316.6)
    * - Slice, flops of ``u_lane3``
      - 3,757
-     - 531.6 (520.0 to 549.1)
-     - 403.7 (392.0 to 414.9)
-     - 330.7 (319.1 to 339.2)
+     - 494.4 (482.8 to 511.9)
+     - 374.8 (363.0 to 386.0)
+     - 306.3 (294.6 to 314.7)
    * - Slice, flops of ``u_monitor``
      - 4,611
-     - 501.7 (493.3 to 514.6)
-     - 381.1 (374.5 to 392.6)
-     - 310.2 (304.5 to 321.3)
+     - 487.6 (479.4 to 500.0)
+     - 368.1 (361.6 to 379.2)
+     - 298.9 (293.2 to 309.5)
 
-We measured these with OpenSTA, one corner a session, on the final netlists
-and parasitics of every level, each partition's read once for each of its
-instances, as ``scripts/clock_tree_check.tcl`` loads them, and took each
-flop's arrivals as the sign-off command's SDC helper takes them. The top's
-flops and the monitor's are clocked about 30 ps before the lanes' in this
-layout, and the top's flops spread over 80 ps at SS. With the 5% OCV derate
-the mean late arrival over every flop is 559.0 ps at SS, 424.1 ps at TT and
-346.5 ps at FF, which is what the project's own clock check takes.
+We measured these with ``scripts/clock_insertion.tcl`` in OpenSTA, one
+corner a session, on the final netlists and parasitics of every level, each
+partition's read once for each of its instances, as
+``scripts/clock_tree_check.tcl`` loads them, and took each flop's arrival as
+the sign-off command's SDC helper takes it. The lanes' flops are clocked
+within 3 ps of the top's mean at SS and the monitor's about 12 ps before it;
+the top's own flops spread over 36 ps at SS. With the 5% OCV derate the mean
+late arrival over every flop is 528.0 ps at SS, 399.1 ps at TT and 325.1 ps
+at FF, which is what the project's own clock check takes.
 
 The port budgets count from the clock at a register of the top near the mean
-of the top's own flops, which is 503.8 ps after the ``clk`` pin at SS. The
+of the top's own flops, which is 500.0 ps after the ``clk`` pin at SS. The
 chip's tree should therefore reach a slice's ``clk`` pin that much ahead of
 the chip registers that face that slice, so that both sides are clocked
 together. The hand-off Liberty models carry the slice's own tree as
@@ -284,16 +286,16 @@ the partition.
      - SS, 0.63 V, 100 C (ps)
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
-   * - ``alb_lane`` (lane_final_06)
+   * - ``alb_lane`` (lane_final_07)
      - 3,757
      - 273.8 (262.2 to 291.3)
      - 203.8 (192.0 to 215.0)
      - 163.6 (152.0 to 172.1)
-   * - ``alb_monitor`` (monitor_final_06)
+   * - ``alb_monitor`` (monitor_final_07)
      - 4,611
-     - 219.1 (210.8 to 232.1)
-     - 160.2 (153.6 to 171.7)
-     - 127.4 (121.7 to 138.5)
+     - 265.5 (257.3 to 278.0)
+     - 198.2 (191.6 to 209.3)
+     - 159.3 (153.6 to 169.9)
 
 Port budgets
 ------------
@@ -376,21 +378,21 @@ testbench's workload run at TT.
    * - ``alb_lane``
      - 0.25%
      - 37.6
-     - lane_final_06
+     - lane_final_07
    * - ``alb_monitor``
      - 0.26%
      - 32.1
-     - monitor_final_06
+     - monitor_final_07
    * - ``alb_slice``
      - 1.33% on ``VDD``, over the monitor (0.99% on ``VSS``)
-     - 186.6
-     - slice_final_06
+     - 186.0
+     - slice_final_07
 
 The slice's IR figure rests on the bump array that the specification
 assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
 ``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
 pads, and the origin is half a pitch (25 um) in from the die's lower-left
-corner. On the die of slice_final_06 that gives 35 pads that overlap the
+corner. On the die of slice_final_07 that gives 35 pads that overlap the
 slice, seven columns by five rows, 18 for ``VDD`` and 17 for ``VSS``. The
 fifth row is centred 4.41 um beyond the north edge. Each pad feeds the M9
 straps of its own net at points 2 um apart, wherever a strap's full width
@@ -494,15 +496,15 @@ after the clock tree, so their lengths differ from chain to chain.
    * - 6n to 6n+5 (n = 0 to 3)
      - lane n
      - north, above lane n
-     - 628, 623, 613, 654, 603, 636 (lane_final_06)
+     - 628, 623, 613, 654, 603, 636 (lane_final_07)
    * - 24 to 29
      - monitor
      - west
-     - 787, 766, 757, 789, 727, 785 (monitor_final_06)
+     - 787, 766, 757, 789, 727, 785 (monitor_final_07)
    * - 30 to 33
      - top
      - west
-     - 377, 332, 366, 347 (slice_final_06)
+     - 399, 333, 361, 329 (slice_final_07)
    * - ``scan_en``
      - every chain
      - west
@@ -583,9 +585,8 @@ lane, one in the monitor). The Liberty models carry no power and no supply
 pins, and one SPEF serves every timing corner, because the kit's extraction
 rules hold one corner.
 
-``make handoff`` was last run as hand-off run handoff_01 (run record
-handoff_01), on the layouts of lane_final_05, monitor_final_05 and
-slice_final_05. It has not been run on the layouts of the runs above.
+``make handoff`` built and read back every view of the layouts above in the
+clean checkout of release 1.0 (runs/handoff_03.rst).
 
 Estimates and open items
 ------------------------
@@ -611,5 +612,6 @@ Not done yet:
 * the slice's IR check on the chip's bump map, for each offset of the 16
   copies to the bump grid,
 * timing of a mirrored copy,
-* ``make handoff`` on the layouts of lane_final_06, monitor_final_06 and
-  slice_final_06.
+* the clock slew on the slice's output-clock leaves, 85.5 ps at SS on 7 pins
+  against the project's 60 ps (signoff/pending, runs/slice_clock_slew_01.rst);
+  sign-off, which holds clock pins to the Liberty limit of 320 ps, passes.

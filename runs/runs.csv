@@ -65,3 +65,9 @@ monitor_final_06,alb_monitor,final (sweep marks; frozen outline at 65.3%; SRAMs 
 slice_place_08,alb_slice,place (lane_final_06 and monitor_final_06 views),50.8,0.0,-7.7,0,,55602,,,,
 slice_grt_06,alb_slice,global route (chains regrouped; 1642 hold buffers in the tree step),1.8,0.0,20.0,0,,55810,,,,
 slice_final_06,alb_slice,final (views without the early timing query; 14 broadcast nets split by the ECO; SIGNOFF PASS; flat pass),36.0,0.0,11.5,0,0,55818,51.8,4.1,1347.0,4.1
+lane_final_07,alb_lane,final (release 1.0 clean rebuild; same figures as lane_final_06; SIGNOFF PASS),27.6,0.0,10.9,0,0,6606,27.6,10.0,3599.6,10.0
+monitor_grt_08,alb_monitor,global route (release 1.0 clean rebuild; clock port buffer chain),-1.8,-4.3,15.0,0,,6992,,,,
+monitor_final_07,alb_monitor,final (release 1.0 clean rebuild; clock port buffer chain; SIGNOFF PASS; own clock check 48.5 ps),25.6,0.0,5.5,0,0,6998,25.6,6.4,3544.3,6.4
+slice_place_09,alb_slice,place (release 1.0 clean rebuild; monitor_final_07 views),44.2,0.0,-40.0,0,,55602,,,,
+slice_grt_07,alb_slice,global route (release 1.0 clean rebuild; partitions aimed 10 ps before the top's mean),6.7,0.0,20.0,0,,55788,,,,
+slice_final_07,alb_slice,final (release 1.0 clean rebuild; own clock check: skew +17.1 ps passes; slew 85.5 ps fails),35.6,0.0,16.6,0,0,55797,37.4,14.9,1619.0,14.9

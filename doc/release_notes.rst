@@ -1,0 +1,135 @@
+Kaposvar-ALB release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release of the Kaposvar-ALB slice as a hard macro
+for chip integration. It is commit cb0c954 (tag v1.0), whose layouts were
+built by one ``make signoff`` and one ``make handoff`` in a clean checkout of
+it, with an empty build folder and an empty HOME
+(runs/signoff_clean_02.rst, runs/handoff_03.rst). Its documents and run
+records came in the commits after it; those commits change no RTL and no
+constraints, and the one flow change among them (c74ba26, the top's
+clock-slew repair) is not in the release layouts.
+
+What the release contains
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the repository:
+
+- the RTL of the slice, the lane and the monitor (rtl/), the reference model
+  and the behavioural SRAM and clock-gate models (model/), the testbench and
+  its extra benches (tb/), planted faults and proofs (tests/);
+- the constraints of every level and mode (constraints/), the flow that
+  builds every level from its RTL to GDS (flow/), the sign-off
+  configurations and the specification's locked limits (signoff/), and the
+  project's own checks (scripts/);
+- the specification, the interface, the integration notes, the port budgets,
+  the review table and these notes (doc/), and the run records, the table of
+  runs and the sign-off figures (runs/).
+
+Built by ``make handoff`` into build/handoff/LEVEL/ for ``alb_lane``,
+``alb_monitor`` and ``alb_slice``, and not committed: GDS (the slice's with
+both partitions merged in), abstract LEF, Liberty at the slow, typical and
+fast corners, the Verilog netlist with and without supply connections, SPEF
+for each extraction corner, a self-contained SDC for each mode, the budget
+table and a manifest with each file's size and checksum and the commit and
+run that built it. Each view was read back once on this machine
+(doc/integration.rst, Hand-off; runs/handoff_03.rst).
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+The sign-off command, run with ``--release`` on the layouts of the clean
+checkout (runs/signoff_clean_02.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - --release
+     - Complete run of make signoff
+   * - ``alb_lane``
+     - lane_final_07
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 27 passed
+   * - ``alb_monitor``
+     - monitor_final_07
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 27 passed
+   * - ``alb_slice``
+     - slice_final_07
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF FAIL: its DRC window was stopped by a command of this session,
+       not by the deck; every other check passed
+
+The lock check is not applicable in a clone, which stands apart from the
+locked limits; ``signoff lock`` passes in the repository. Flat timing across
+the hierarchy passes in both modes at SS and FF: setup +25.6 ps at SS, hold
++3.8 ps at FF.
+
+The project's own checks: the lane passes all of them; the monitor fails its
+floorplan check on the starting utilization; the slice fails its clock-tree
+check on slew. The design is therefore signed off by the sign-off command at
+every level, and not by the project's own bar; the two misses are the
+pending rows below.
+
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pending rows (signoff/pending), both the project's own checks:
+
+- the monitor's starting utilization, 61.0% of its core against the
+  specification's 56%: the sweep marks added 990 flops after the RTL freeze,
+  and the monitor keeps the outline that its locked die-area goal
+  (10,861 um2) and the slice rest on (review finding 20);
+- the clock slew on the slice's output-clock leaves, 85.5 ps at SS on 7 pins
+  against the project's 60 ps (71.0 ps at TT and 65.1 ps at FF); the tree
+  step's repair stopped early there and its cause is not found
+  (runs/slice_clock_slew_01.rst). Sign-off, which holds every pin to the
+  Liberty limit of 320 ps, passes.
+
+Known weaknesses:
+
+- The top's scan paths take most of its 1,666 hold buffers: their natural
+  hold slack sits near the slice's 20 ps repair margin.
+- The input ports' minimum delay of 0 ps is the second class of hold
+  buffers at every level; the budgets are unchanged.
+- After a pass in which many paths die, probe replies wait up to about a
+  pass in the bank's queue (review finding 21).
+- Stale-only sweep changes give way to waiting updates and are not bounded;
+  only deaths are (review finding 17).
+- Monitor mutant 102 survives (runs/mutants_survivors_01.rst).
+- The register-bus bench and the run wrap run as extra benches, outside the
+  gate-level simulation.
+- The bench's scrub check ties outcomes per lane, not across lanes, and
+  COUNT_SCRUBBED is not tied to the switch cycle.
+- RATE_WIDTH is 12, the bottom of the accepted range.
+
+What the hand-off does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The kit has no LVS deck. The sign-off command traced the GDS's metal and
+  vias to the cells' pins and extracted no device; the flow's own LVS target
+  does not run as installed.
+- The kit has no antenna rules, so no antenna check was made.
+- The SRAMs have typical-corner views only. Every figure on a path that
+  touches an SRAM is an estimate with a 10% derate each way, and the SRAMs'
+  power is the specification's 4 mW and 5 mW each, not a model's.
+- The slice's static IR drop rests on an assumed bump array (50 um pitch,
+  16 um pads, origin half a pitch in from the die corner). The chip's bump
+  map must replace it, and each of the 16 placements sits at its own offset.
+  No dynamic drop and no electromigration analysis were made.
+- The slice was built and timed in R0 only. Mirrored placements are not
+  timed.
+- No ATPG patterns are delivered. The scan chains are flushed in simulation
+  (scan shift check) and their lengths are given; fault coverage is not
+  measured.
+- No SDF and no gate-level simulation with delays of the slice at the chip's
+  conditions are delivered; the gate-level simulation of sign-off runs
+  without cell delays.
+- The hand-off Liberty models are written by OpenROAD's timing-model writer
+  from each level's final netlist and parasitics, one corner a session. They
+  carry no power figures and no noise data.

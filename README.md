@@ -10,26 +10,35 @@ the configuration packets, the register bus and the metric broadcast. The
 specification is doc/spec.rst and the ports and registers are in
 doc/interface.rst.
 
-![Slice after routing (run slice_final_06)](runs/slice_final.png)
+![Slice after routing (slice_final_07, release 1.0)](runs/slice_final.png)
 
-Every level was rebuilt in this round from the RTL of commit 39e6fa8, with
-the sweep-mark and register-bus fixes and the closure changes to the flow
-(lane_final_06, monitor_final_06, slice_final_06). The sign-off command gives
-SIGNOFF PASS at every level, and flat timing across the hierarchy passes in
-both modes at SS and FF. Three of the project's own checks fail and stand in
-signoff/pending: the monitor's starting utilization (61.0% against 56%, since
-it keeps its frozen outline with 990 more flops), the clock slew at the
-monitor's root buffer input (69.6 ps at SS against 60) and the slice's
-port-register skew (32.4 ps at SS against 30). The design is therefore not
-signed off. These layouts have not yet been rebuilt by `make signoff`
-from a clean checkout, and release 1.0 has not been made.
+## Release 1.0
+
+Release 1.0 is commit cb0c954 (tag v1.0): one `make signoff` and one
+`make handoff` in a clean checkout of it, with an empty build folder and an
+empty HOME, rebuilt every level from its RTL (runs/signoff_clean_02.rst).
+Its layouts are lane_final_07 (every sign-off figure equal to
+lane_final_06's), monitor_final_07 and slice_final_07, and its release notes
+are doc/release_notes.rst. The commits after it add the release's documents
+and run records, a measurement script, and one change to the top's
+clock-slew repair (commit c74ba26) that is not in the release layouts; its
+trial is in runs/slice_clock_slew_01.rst.
+
+The sign-off command gives SIGNOFF PASS with `--release` at every level
+(lane and monitor 28 checks passed, slice 29) on the release layouts. Flat timing across the hierarchy passes in both modes at SS and FF (setup
++25.6 ps at SS, hold +3.8 ps at FF). Two of the project's
+own checks fail and stand in signoff/pending, so the design is not signed
+off by the project's own bar: the monitor's starting utilization (61.0%
+against 56%, since it keeps its frozen outline with 990 more flops) and the
+clock slew on the slice's output-clock leaves (85.5 ps at SS on 7 pins
+against 60). The two other own-check misses of the last round are fixed:
+the monitor's clock-port slew (48.5 ps) and the slice's port-register skew
+(+17.1 ps).
 
 ## Targets and results
 
-Figures come from the sign-off runs of the final layouts (runs/signoff.csv,
-recorded by lane_final_06, monitor_final_06 and slice_final_06) unless a run
-is named. Those layouts were built by the flow, constraints and RTL of commit
-0c10160, which later commits leave unchanged.
+Figures come from the clean rebuild of release 1.0 (runs/signoff_clean_02.rst;
+runs/signoff.csv, recorded by it) unless a run is named.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -38,19 +47,19 @@ is named. Those layouts were built by the flow, constraints and RTL of commit
 | Dead path after the probe timeout | 8.0 us or less | 7.277 us (worst case 7.93 us by derivation) | bench, dead_line; review finding 17 |
 | Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 85%; slice 96.7%, 100% | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | every level passes | signoff coverage |
-| Setup at SS, 833 ps | 0 ps | lane +27.6 ps, monitor +23.5 ps, slice +51.8 ps; flat +7.8 ps | signoff slack; scripts/flat_timing.tcl |
-| Hold at FF | 0 ps | lane +10.0 ps, monitor +9.3 ps, slice +4.1 ps; flat +2.5 ps | signoff slack; scripts/flat_timing.tcl |
-| Slew | 320 ps (Liberty) | worst 271.3 ps (lane), 290.5 ps (monitor), 297.3 ps (slice) at SS | signoff electrical |
+| Setup at SS, 833 ps | 0 ps | lane +27.6 ps, monitor +25.6 ps, slice +37.4 ps; flat +25.6 ps | signoff slack; scripts/flat_timing.tcl |
+| Hold at FF | 0 ps | lane +10.0 ps, monitor +6.4 ps, slice +14.9 ps; flat +3.8 ps | signoff slack; scripts/flat_timing.tcl |
+| Slew | 320 ps (Liberty) | worst 271.3 ps (lane), 294.6 ps (monitor), 283.6 ps (slice) at SS | signoff electrical |
 | Static IR drop | 1.0% a partition, 2.0% the top | lane 0.25%, monitor 0.26%, slice 1.33% | signoff ir |
-| Power (SRAMs at 4 and 5 mW) | none | lane 37.6 mW, monitor 32.1 mW, slice 186.6 mW | signoff power |
+| Power (SRAMs at 4 and 5 mW) | none | lane 37.6 mW, monitor 32.1 mW, slice 186.0 mW | signoff power |
 | Die area | lane 11,044, monitor 10,861, slice 72,511 um2 | 10,972.7, 10,860.9, 72,212.3 um2 | signoff goals |
-| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 69.6 ps (fails, at SS), slice 51.1 ps | scripts/clock_tree_check.tcl |
-| Port-register skew | 30 ps (own check) | lane +19.4 ps, monitor +13.8 ps, slice -32.4 ps (fails, at SS) (SS) | scripts/clock_tree_check.tcl |
-| SLVT share | 25% of cells | lane 16.2%, monitor 11.1%, top 3.4% | check_floorplan |
-| Scan chains | 800 flops or less | lane 603 to 654, monitor 727 to 789, top 332 to 377 | check_floorplan, scan_shift |
+| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 48.5 ps, slice 85.5 ps (fails, at SS; 71.0 at TT, 65.1 at FF) | scripts/clock_tree_check.tcl |
+| Port-register skew | 30 ps (own check) | lane +19.4 ps, monitor +13.3 ps, slice +17.1 ps (SS) | scripts/clock_tree_check.tcl |
+| SLVT share | 25% of cells | lane 16.2%, monitor 11.0%, top 3.3% | check_floorplan |
+| Scan chains | 800 flops or less | lane 603 to 654, monitor 727 to 789, top 329 to 399 | check_floorplan, scan_shift |
 | Channels | 10 um or less | lanes 9.987 um apart, band 9.878 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 61.0% (fails) | check_floorplan |
-| Hold buffers | none | lane 838, monitor 426, top 1,728 (1,805, 1,234 and 2,492 before) | runs/hold_classes_01.rst |
+| Hold buffers | none | lane 838, monitor 456, top 1,666 | flow summaries (runs/*_final_summary.txt) |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
@@ -82,7 +91,7 @@ reason in the specification's list of changes after the freeze:
 
 The sweep marks add 990 flops to the monitor, which keeps its frozen outline
 and starts at 61.0% instead of 56% (review finding 20,
-runs/monitor_final_06.rst).
+runs/monitor_final_06.rst and runs/monitor_final_07.rst).
 
 The port budgets of both partitions are in doc/budgets.rst. The lane was
 rebudgeted once from flat timing (band outputs 350 to 415 ps) and rebuilt
@@ -107,24 +116,35 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   beside the flow's own figure (runs/scan_en_flow_01.rst).
 - The partitions' timing views are written without a timing query before the
   model, which had put their clock-to-output up to 30 ps late.
+- The monitor's clock port drives a chain of buffers to its tree's root, as
+  the lane's does: its worst clock slew went from 69.6 to 48.5 ps at SS
+  (runs/monitor_final_07.rst).
+- The slice's tree step aims the partitions 10 ps before the top registers'
+  mean, which allows for what routing adds to the lanes' branches: in the
+  flat clock at SS the lanes now come within 3 ps of the top's registers
+  (30 ps after them before), and the port registers lie from -15.8 to
+  +17.1 ps of the mean flop arrival (-32.4 ps before;
+  runs/slice_balance_01.rst).
 - `make handoff` builds every hand-off view from the final databases and
-  reads each back (runs/handoff_01.rst), on this round's layouts too
-  (runs/handoff_02.rst). doc/integration.rst gives the outlines, pins,
-  clock insertion, supplies, scan chains and hand-off list of these layouts.
+  reads each back (runs/handoff_01.rst), and it ran in the clean checkout of
+  release 1.0 (runs/handoff_03.rst). doc/integration.rst gives the outlines,
+  pins, clock insertion, supplies, scan chains and hand-off list of the
+  release layouts, and doc/release_notes.rst what the release holds.
+- Release 1.0: one `make signoff` and one `make handoff` in a clean
+  checkout, and `signoff run --release` on every level
+  (runs/signoff_clean_02.rst).
 
 ## What is open
 
-- signoff/pending: the monitor's starting utilization (61.0%) and the clock
-  slew at its root buffer's input (69.6 ps at SS). The tree placed its root
-  103 um from the clock pin, and the fix is the lane's clock-port buffer
-  chain, which needs the monitor and then the slice rebuilt.
-- signoff/pending: the slice's port-register skew. In the flat clock at SS
-  the lanes' registers come about 30 ps after the top's and the monitor's,
-  and four top registers sit 30.9 to 32.4 ps before the mean. The tree step
-  balances on its placement estimate against the middle of the top's leaf
-  groups, which spread 59 ps (runs/slice_final_06.rst).
-- `make signoff` and `make handoff` from a clean checkout have not been run on
-  this round's layouts, and release 1.0 has not been made.
+- signoff/pending: the monitor's starting utilization (61.0% against 56%).
+  The sweep marks' 990 flops came after the freeze, and the monitor keeps
+  the outline that the locked die-area goal and the slice rest on.
+- signoff/pending: the clock slew on the slice's output-clock leaves, 85.5 ps
+  at SS on 7 pins against 60 (71.0 at TT and 65.1 at FF, one pin each). In
+  the release's tree step the top's slew repair stopped after one upsize at
+  an estimate of 84.8 ps that did not follow its driver; a rule that split
+  such drivers instead put 40 buffers in a row before one clock gate and was
+  reverted (runs/slice_clock_slew_01.rst). The cause is not found.
 - The top's scan paths still take most of its hold buffers: their natural
   hold slack is about 20 to 22 ps, right at the slice's 20 ps repair margin,
   which was set when the old views read hold 5 ps optimistic
@@ -159,10 +179,10 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   -final, -views, -signoff, -check; -final includes the VT swap on the
   extracted database). `make signoff` builds every level from
   its RTL to GDS and runs the sign-off command, the project's own checks and
-  flat timing on each (2 h 15 min once the partitions are built; about
-  3 h 30 min from a clean checkout when `make -j2 lane-views monitor-views`
+  flat timing on each (2 h 20 min once the partitions are built; about
+  3 h 35 min from a clean checkout when `make -j2 lane-views monitor-views`
   builds the two partitions side by side first, as in
-  runs/signoff_clean_01.rst).
+  runs/signoff_clean_02.rst).
 - signoff/, designs/: the sign-off configurations, their locked limits and
   the design descriptions.
 - scripts/: the project's own checks (floorplan and scan targets, scan shift,
