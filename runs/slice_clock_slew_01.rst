@@ -97,5 +97,37 @@ tree step on the release partitions then made 60 repairs and ended at
    balance after  u_lane0    pin 255.9 ps, insertion 273.8 ps, +9.4 ps against the top
    balance after  u_monitor  pin 252.3 ps, insertion 265.5 ps, -2.6 ps against the top
 
-The slice's later stages on this fix were started in the working tree; their
-result is not yet recorded here.
+The slice's later stages then ran in the working tree on eight threads
+(flow/stage.sh, global route to the final report; the same partitions, so the
+same synthesis, floorplan and placement as slice_final_07). This trial layout
+is called slice_trial_08 here; it is not a release layout:
+
+::
+
+   eco: 18 signal nets within 10% of their slew limit, 18 nets split
+   alb_slice final: WNS 31.1 ps, TNS 0.0 ps, hold 9.9 ps, overflow 0, router violations 0, cells 7778
+   hold buffers 1,881 (slice_final_07: 1,666), clock buffers 375 (346)
+
+The project's clock-tree check on it passes in both modes at every corner:
+
+::
+
+   mode  corner   pins   slew_ps   limit  over  ports  offset_ps  limit  over
+   func  SS      30729      51.1      60     0    629      +29.8     30.0     0
+   func  TT      30729      45.0      60     0    629      +24.4     30.0     0
+   func  FF      30729      44.8      60     0    629      +21.1     30.0     0
+   clock tree: PASS
+
+The port-register skew is now +29.8 ps at SS, 0.2 ps inside the limit: the
+60 repairs spread the top's leaf groups over 48.6 ps in the estimate
+(23.4 ps in slice_final_07), so the latest top port registers come late.
+Flat timing (scripts/flat_timing.tcl) passes: setup +15.7 ps at SS and hold
++2.1 ps at FF in the functional mode (slice_final_07: +25.6 and +3.8 ps).
+
+A sign-off run of the trial layout was started; its result is not recorded
+here.
+
+What stays open: the fix has not been through a clean-checkout build, so the
+release keeps the pending row; the skew margin of 0.2 ps and the 215 more
+hold buffers need the aim or the late leaf groups looked at before the slice
+is rebuilt with it.

@@ -144,7 +144,12 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   the release's tree step the top's slew repair stopped after one upsize at
   an estimate of 84.8 ps that did not follow its driver; a rule that split
   such drivers instead put 40 buffers in a row before one clock gate and was
-  reverted (runs/slice_clock_slew_01.rst). The cause is not found.
+  reverted. The loads' slews read the same after every swap unless the
+  driver's own slew is read around it; commit c74ba26 does that, and a trial
+  of the slice in the working tree (slice_trial_08, not a release layout)
+  passes the clock check (51.1 ps, skew +29.8 ps) and flat timing (setup
+  +15.7 ps, hold +2.1 ps; runs/slice_clock_slew_01.rst). The slice still
+  has to be rebuilt with it from a clean checkout.
 - The top's scan paths still take most of its hold buffers: their natural
   hold slack is about 20 to 22 ps, right at the slice's 20 ps repair margin,
   which was set when the old views read hold 5 ps optimistic
