@@ -260,7 +260,7 @@ corner a session, on the final netlists and parasitics of every level, each
 partition's read once for each of its instances, as
 ``scripts/clock_tree_check.tcl`` loads them, and took each flop's arrival as
 the sign-off command's SDC helper takes it. The lanes' flops are clocked
-within 3 ps of the top's mean at SS and the monitor's about 12 ps before it;
+3 to 6 ps before the top's mean at SS and the monitor's about 12 ps before it;
 the top's own flops spread over 36 ps at SS. With the 5% OCV derate the mean
 late arrival over every flop is 528.0 ps at SS, 399.1 ps at TT and 325.1 ps
 at FF, which is what the project's own clock check takes.

@@ -104,3 +104,26 @@ monitor and the slice in runs/signoff_clean_02.rst gives the measured figure.
 An aim of 0 ps would centre the port registers better (about -19 to +18 ps by
 the same estimate). It was found after the clean rebuild had started at -10 ps
 and is not in this release.
+
+Result in the clean rebuild
+---------------------------
+
+The clean rebuild of release 1.0 (runs/signoff_clean_02.rst) built the
+monitor with its port buffers and the slice with the -10 ps aim. Its tree
+step left the lanes +2.1 to +3.2 ps and the monitor -8.7 ps against the aim,
+and the same probe on the routed slice_final_07 read, at SS:
+
+::
+
+   mean all 528.0 over 21061
+   top other          n= 1297 mean 533.0 min 515.8 max 553.2
+   top port           n=  125 mean 538.1 min 529.6 max 545.1
+   u_lane0 other      n= 3654 mean 529.3 min 517.2 max 548.7
+   u_lane3 other      n= 3654 mean 528.0 min 515.9 max 547.4
+   u_monitor other    n= 4519 mean 520.9 min 511.7 max 534.6
+   u_monitor port     n=   92 mean 519.3 min 512.2 max 532.8
+
+The port registers lie from -15.8 to +17.1 ps of the mean flop arrival, and
+the own check's skew passes at every corner (+17.1 ps at SS). The estimate
+above had put the upper end near +27 ps; the top's leaf groups came out
+23.4 ps apart in this build's tree step against 59.1 ps in slice_final_06.

@@ -121,7 +121,7 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   (runs/monitor_final_07.rst).
 - The slice's tree step aims the partitions 10 ps before the top registers'
   mean, which allows for what routing adds to the lanes' branches: in the
-  flat clock at SS the lanes now come within 3 ps of the top's registers
+  flat clock at SS the lanes now come 3 to 6 ps before the top's registers
   (30 ps after them before), and the port registers lie from -15.8 to
   +17.1 ps of the mean flop arrival (-32.4 ps before;
   runs/slice_balance_01.rst).
