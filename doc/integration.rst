@@ -562,8 +562,8 @@ written.
      - The budget table (Kaposvar-ALB port budgets), in the partitions'
        folders only
    * - ``manifest.txt``
-     - Run, commit, digests of the database and GDS it was built from, and
-       size and SHA-256 of every file
+     - Run (from ``HANDOFF_RUN``, else ``unnamed``), commit, digests of the
+       database and GDS it was built from, and size and SHA-256 of every file
    * - ``work/``
      - Logs of every session and of the read-back
 

@@ -11,9 +11,14 @@ OpenSTA on the netlist, SPEF and SDC of each mode at each corner, and each
 Liberty model against its netlist's clock-to-output arrivals within 2 ps).
 Eleven read-back steps of each level left their pass marks.
 
-HANDOFF_RUN was not set, so each manifest names the run ``unnamed``. Each
-names commit cb0c9549efae41d1a6ceffeff379a0ac0df55e8b and the SHA-256 of its
-source database and GDS:
+HANDOFF_RUN was not set, so each manifest named the run ``unnamed``. At
+20:42 the three manifests were removed and ``make handoff
+HANDOFF_RUN=signoff_clean_02`` ran again in the same checkout (status 0; it
+wrote the manifests again and, for the slice, repeated the checks that
+depend on the partitions' manifests). The new manifests differ from the
+first ones only in their run line. Each names commit
+cb0c9549efae41d1a6ceffeff379a0ac0df55e8b and the SHA-256 of its source
+database and GDS:
 
 ::
 
