@@ -124,8 +124,27 @@ The port-register skew is now +29.8 ps at SS, 0.2 ps inside the limit: the
 Flat timing (scripts/flat_timing.tcl) passes: setup +15.7 ps at SS and hold
 +2.1 ps at FF in the functional mode (slice_final_07: +25.6 and +3.8 ps).
 
-A sign-off run of the trial layout was started; its result is not recorded
-here.
+A complete sign-off run of the trial layout in the working tree
+(``signoff run signoff/alb_slice.toml -j 4``, 20:34 to 21:20) gave SIGNOFF
+FAIL with 28 checks passed, DRC, slack (setup +28.3 ps, hold +11.4 ps),
+electrical and IR among them:
+
+::
+
+   FAIL  levels       0 of 2 items passed
+           fail alb_lane: no run of its own has judged this GDS
+           fail alb_monitor: no run of its own has judged this GDS
+   FAIL  record       15 of 17 items passed
+           fail cell_area_um2: 1076.4, recorded as 1045.7 (within 20.9)
+           fail power_mw: 3.8936, recorded as 185.96 (within 3.72)
+
+The partitions in the working tree were copied from the clean checkout, and
+their own sign-off runs were made there, so the levels check finds no run of
+the working tree that judged their GDS, and the slice's power then counts the
+top's logic alone (3.9 mW). The cell area is 3% over the record because of
+the new clock and hold buffers. Neither is a verdict on the fix; the slice
+has to be rebuilt and signed off with it, with its partitions, from a clean
+checkout.
 
 What stays open: the fix has not been through a clean-checkout build, so the
 release keeps the pending row; the skew margin of 0.2 ps and the 215 more
