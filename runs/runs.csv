@@ -71,4 +71,4 @@ monitor_final_07,alb_monitor,final (release 1.0 clean rebuild; clock port buffer
 slice_place_09,alb_slice,place (release 1.0 clean rebuild; monitor_final_07 views),44.2,0.0,-40.0,0,,55602,,,,
 slice_grt_07,alb_slice,global route (release 1.0 clean rebuild; partitions aimed 10 ps before the top's mean),6.7,0.0,20.0,0,,55788,,,,
 slice_final_07,alb_slice,final (release 1.0 clean rebuild; own clock check: skew +17.1 ps passes; slew 85.5 ps fails),35.6,0.0,16.6,0,0,55797,37.4,14.9,1619.0,14.9
-slice_trial_08,alb_slice,final (working-tree trial of commit c74ba26 on the release partitions; not a release layout; own clock check passes: slew 51.1 ps, skew +29.8 ps; flat setup +15.7 ps hold +2.1 ps; sign-off fails levels and record only),31.1,0.0,9.9,0,0,55828,28.3,11.4,,
+slice_trial_08,alb_slice,final (working-tree trial of commit c74ba26 on the release partitions; not a release layout; own clock check passes: slew 51.1 ps and skew +29.8 ps; flat setup +15.7 ps hold +2.1 ps; sign-off fails levels and record only),31.1,0.0,9.9,0,0,55828,28.3,11.4,,
