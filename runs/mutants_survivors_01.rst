@@ -334,6 +334,8 @@ Not checked
   monitor mutants 26, 99 and 107 on a proof of the bank and an argument for
   the stream and the top.
 * Mutant 102 is not killed.
+* Mutant 102 was killed later by a new part of run schedule (run record
+  mutant_102_01).
 * The planted copies were run on the runs named in the table, not on the
   whole list. The flip copy of mutant 19 passes every run of the slice's list
   and run wrap.

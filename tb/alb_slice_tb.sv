@@ -1866,6 +1866,7 @@ module alb_slice_tb;
     read_word(8, 6, value);
 
     queue_storm();
+    merge_slot();
   endtask
 
   function void inject_reply(int d, int p);
@@ -2030,6 +2031,129 @@ module alb_slice_tb;
     run_cycles(12);
     hold_from = -1;
     hold_to = -1;
+  endtask
+
+  // Bank 3 takes a burst of replies to path 7 of destination 20. The first is
+  // read in cycle 1, and the death of path 6, in the same word, enters the
+  // stage in cycle 2. The bank writes the death and the reply together in
+  // cycle 3, where the reply alone would have been written, so the reply port
+  // takes the burst at the same cycles as the same burst on destination 4,
+  // whose word does not change. A bank that spends another write slot on the
+  // word delays the burst.
+  task automatic merge_slot();
+    int     live_dest;
+    int     dying_dest;
+    int     dying_entry;
+    int     timeout;
+    longint start;
+    longint reply_taken;
+    longint quiet_from;
+    longint death_tick;
+    longint live_stage;
+    longint dying_stage;
+    longint live_taken [$];
+    longint dying_taken [$];
+    string  live_text;
+    string  dying_text;
+    bit     same;
+
+    live_dest = 4;
+    dying_dest = 20;
+    dying_entry = dying_dest * 32 + 6;
+    timeout = 3200;
+    reset_pulse(16);
+    run_cycles(8);
+    while (now < monitor.init_end_max + 8)
+      next_cycle();
+    start = now;
+    for (int k = 0; k < 2048; k++) begin
+      tm_silent_from[k] = -1;
+      tm_silent_to[k] = -1;
+    end
+    for (int p = 0; p < 32; p++)
+      tm_rtt[p] = 300;
+    tm_jitter = 0;
+    write_word(8, 0, (2 << 20) | (4 << 16) | 16, 0);
+    write_word(8, 1, timeout, 0);
+    write_word(8, 4, 400, 0);
+    write_word(8, 2, (32'h1 << live_dest) | (32'h1 << dying_dest), 0);
+    while (!monitor.count_known)
+      next_cycle();
+
+    // path 6 of the dying word answers once, then misses its next probe
+    while (last_reply_time[dying_entry] < start)
+      next_cycle();
+    reply_taken = last_reply_time[dying_entry];
+    tm_silent_from[dying_entry] = now;
+    while (last_issue_time[dying_entry] <= reply_taken)
+      next_cycle();
+    write_word(8, 2, 0, 0);
+    while (reply_time.size() > 0 || reply_busy)
+      next_cycle();
+    quiet_from = now;
+
+    // Every entry but the dying one is stale-marked one pass after its last
+    // reply, and the death comes at the word's first visit past the timeout.
+    if (monitor.ref_lo[dying_entry] != monitor.ref_hi[dying_entry] || monitor.miss[dying_entry] != 1)
+      fail($sformatf("merge slot: path 6 of destination %0d has no exact reference time (ticks %0d to %0d, %0d misses)",
+                     dying_dest, monitor.ref_lo[dying_entry], monitor.ref_hi[dying_entry], monitor.miss[dying_entry]));
+    death_tick = monitor.ref_lo[dying_entry] + timeout / 64 + 1;
+    dying_stage = monitor.count_zero + 2 * (4 * dying_dest) + 2;
+    while (monitor.tick_at(dying_stage - 1) < death_tick)
+      dying_stage += 512;
+    live_stage = dying_stage - 8 * (dying_dest - live_dest);
+    if (live_stage - 40 < quiet_from + 512 + 128)
+      fail($sformatf("merge slot: the live word's visit at %0d comes before the stale marks settle at %0d",
+                     live_stage, quiet_from + 512 + 128));
+    if (dying_stage < monitor.death_min[dying_entry] || dying_stage > monitor.death_max[dying_entry])
+      fail($sformatf("merge slot: visit at %0d outside the model's death window %0d to %0d",
+                     dying_stage, monitor.death_min[dying_entry], monitor.death_max[dying_entry]));
+
+    // one burst on each word, the first reply taken in cycle 6
+    reply_burst(live_dest, live_stage, live_taken);
+    reply_burst(dying_dest, dying_stage, dying_taken);
+    live_text = "";
+    dying_text = "";
+    foreach (live_taken[i])
+      live_text = {live_text, $sformatf(" %0d", live_taken[i])};
+    foreach (dying_taken[i])
+      dying_text = {dying_text, $sformatf(" %0d", dying_taken[i])};
+    $display("merge slot: burst taken at cycles%s after the live word's stage,%s after the dying word's",
+             live_text, dying_text);
+    if (live_taken.size() != 8 || live_taken[0] != -4)
+      fail($sformatf("merge slot: burst on the live word taken at cycles%s, expected the first at -4", live_text));
+    same = live_taken.size() == dying_taken.size();
+    foreach (live_taken[i])
+      if (same && live_taken[i] != dying_taken[i])
+        same = 0;
+    if (!same)
+      fail($sformatf("merge slot: bank 3 took the burst at cycles%s after the stage of a death, against%s after a word without change",
+                     dying_text, live_text));
+
+    // the death was written at this visit, not one pass later
+    while (now < dying_stage + 300)
+      next_cycle();
+    for (int l = 0; l < 4; l++)
+      present(l, flow_of(l, 1203), dying_dest, 32'h1 << 6, 0, -2);
+    next_cycle();
+    for (int l = 0; l < 4; l++)
+      present(l, flow_of(l, 1204), live_dest, 32'h1 << 6, 0, 6);
+    run_cycles(12);
+  endtask
+
+  task automatic reply_burst(int dest, longint stage, output longint taken [$]);
+    int entry;
+    entry = dest * 32 + 7;
+    taken.delete();
+    while (now + 1 < stage - 4)
+      next_cycle();
+    for (int i = 0; i < 8; i++)
+      inject_reply(dest, 7);
+    while (taken.size() < 8 && now < stage + 300) begin
+      next_cycle();
+      if (last_reply_time[entry] == now)
+        taken.push_back(now - stage);
+    end
   endtask
 
   task automatic test_stall();
