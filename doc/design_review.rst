@@ -264,7 +264,10 @@ Findings
      - Run flowlet, and a planted fault (tests/faults/scrub_gap_late.patch)
      - the old model passed the planted fault, the tied model fails it in
        every lane, and the unplanted design passes every level's bench
-       (scrub_tie_01)
+       (scrub_tie_01). The lanes of a write to all lanes now share one
+       switch cycle, and COUNT_SCRUBBED is held to it: planted faults of one
+       lane a cycle late and of a late counter pass the per-lane model and
+       fail the shared one (scrub_tie_02)
    * - 20
      - The sweep marks of finding 17 add 990 flops to the monitor. At the
        plan's 56% starting utilization its die grew to 187.543 x 62.868 um

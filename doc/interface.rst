@@ -561,6 +561,10 @@ Where requests meet
        (gap in L3, rate shifts at L7, probe settings at the next issue or
        sweep). A new ``probe_interval`` spaces the requests after the next
        one, because the interval timer is loaded at each handshake. TICK must be written only while traffic is stopped.
+   * - A GAP_TIMEOUT write to all lanes with scrubs in flight
+     - Every lane switches to the new gap at the same L3 cycle. Each scrub
+       judges both sets of its row with the gap in force at its L3, and
+       COUNT_SCRUBBED counts exactly those invalidations.
    * - A counter read as it increments
      - The byte-0 read takes a snapshot of the whole counter, so the four
        bytes belong to one value. Increments in that cycle count from the

@@ -627,7 +627,9 @@ word when byte 3 is written, so a register never holds a half-written value.
 A read of byte 0 takes a snapshot of the word, and bytes 1 to 3 are read from
 that snapshot, so a counter read while it increments returns one consistent
 value. A write to all lanes is sent to the four lanes in the same cycle and
-answered when all four have answered.
+answered when all four have answered. Every link has the same register stages,
+so the four lanes commit such a write in the same cycle, and a new
+GAP_TIMEOUT reaches L3 in every lane in the same cycle.
 
 Reset, scan and clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -391,6 +391,52 @@ package alb_model_pkg;
     endfunction
   endclass
 
+  // SWITCH RANGE OF ONE GAP_TIMEOUT WRITE
+  // Cycles at which the write can have reached L3 (the first L3 cycle with
+  // the new gap) and still explain every set of every lane that it went to
+  class SwitchTie;
+    longint from;
+    longint to;
+
+    function new(longint first);
+      from = first;
+      to = open_end;
+    endfunction
+  endclass
+
+  // A write to all lanes reaches the four lanes in the same cycle and each
+  // commits it when byte 3 is written, so the lanes whose windows open in one
+  // cycle share one range.
+  SwitchTie opened_tie;
+  longint   opened_cycle = -1;
+
+  // ENTRIES ONE SCRUB OF A SET INVALIDATED, BY SWITCH CYCLE
+  class ScrubCount;
+    int     fewest;
+    int     most;
+    longint from [$];
+    longint to [$];
+    int     invalidated [$];
+
+    // fewest and most over the outcomes that a switch in cycle s allows
+    function void bounds(longint s, output int lo, output int hi);
+      lo = most;
+      hi = fewest;
+      for (int k = 0; k < from.size(); k++) begin
+        if (s < from[k] || s > to[k])
+          continue;
+        if (invalidated[k] < lo)
+          lo = invalidated[k];
+        if (invalidated[k] > hi)
+          hi = invalidated[k];
+      end
+      if (lo > hi) begin
+        lo = fewest;
+        hi = most;
+      end
+    endfunction
+  endclass
+
   // LANE
   class LaneModel;
     int        index;
@@ -405,10 +451,7 @@ package alb_model_pkg;
     int        gap_old;
     longint    gap_window_from;
     longint    gap_window_to;
-    // Cycles at which the last GAP_TIMEOUT write can have reached L3 (the
-    // first L3 cycle with the new gap) and still explain every set
-    longint    switch_from;
-    longint    switch_to;
+    SwitchTie  tie;
     // time
     bit        phase_known;
     int        prescaler;
@@ -432,6 +475,15 @@ package alb_model_pkg;
     longint    count_new_max;
     longint    count_scrubbed;
     longint    count_scrubbed_max;
+    longint    scrubbed_fewest;
+    longint    scrubbed_most;
+    // scrubs of the last write whose count depends on its switch cycle
+    ScrubCount scrub_counts [$];
+    longint    tied_lo;
+    longint    tied_hi;
+    longint    tied_from;
+    longint    tied_to;
+    bit        tied_stale;
     longint    count_splits;
     longint    count_dropped;
     longint    count_untimed;
@@ -465,8 +517,7 @@ package alb_model_pkg;
       gap_old = 512;
       gap_window_from = -1;
       gap_window_to = -1;
-      switch_from = -open_end;
-      switch_to = open_end;
+      tie = new(-open_end);
       phase_known = 1;
       prescaler = 0;
       tick = 0;
@@ -490,6 +541,12 @@ package alb_model_pkg;
       count_new_max = 0;
       count_scrubbed = 0;
       count_scrubbed_max = 0;
+      scrubbed_fewest = 0;
+      scrubbed_most = 0;
+      scrub_counts.delete();
+      tied_lo = 0;
+      tied_hi = 0;
+      tied_stale = 0;
       count_splits = 0;
       count_dropped = 0;
       count_untimed = 0;
@@ -555,10 +612,10 @@ package alb_model_pkg;
         from = state.switch_from;
       if (to > state.switch_to)
         to = state.switch_to;
-      if (from < switch_from)
-        from = switch_from;
-      if (to > switch_to)
-        to = switch_to;
+      if (from < tie.from)
+        from = tie.from;
+      if (to > tie.to)
+        to = tie.to;
       return from <= to;
     endfunction
 
@@ -570,9 +627,10 @@ package alb_model_pkg;
     endfunction
 
     // A set keeps the states that some switch cycle allows with every other
-    // set, and the lane's switch range shrinks to what its states allow. When
-    // none is left, the set's outcomes need a switch cycle that contradicts
-    // other sets, so the check fails and the range opens again.
+    // set that the write reached, in any lane, and the shared range shrinks
+    // to what its states allow. When none is left, the set's outcomes need a
+    // switch cycle that contradicts other sets, so the check fails and the
+    // range opens again for every lane of the write.
     function void tie_set(int set, longint t);
       SetState kept [$];
       longint  from;
@@ -593,27 +651,100 @@ package alb_model_pkg;
           to = state.switch_to;
       end
       if (kept.size() == 0) begin
-        errors.push_back($sformatf("lane %0d cycle %0d: set 0x%02x needs a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d that the other sets allow",
-                                   index, t, set, switch_from, switch_to));
+        errors.push_back($sformatf("lane %0d cycle %0d: set 0x%02x needs a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d that the other sets of the write allow",
+                                   index, t, set, tie.from, tie.to));
         release_switch();
         return;
       end
       states[set] = kept;
-      if (from > switch_from)
-        switch_from = from;
-      if (to < switch_to)
-        switch_to = to;
+      if (from > tie.from)
+        tie.from = from;
+      if (to < tie.to)
+        tie.to = to;
     endfunction
 
-    function void release_switch();
+    function void release_states();
       for (int s = 0; s < 256; s++) begin
         for (int i = 0; i < states[s].size(); i++) begin
           states[s][i].switch_from = -open_end;
           states[s][i].switch_to = open_end;
         end
       end
-      switch_from = -open_end;
-      switch_to = open_end;
+    endfunction
+
+    function void release_switch();
+      release_states();
+      tie.from = -open_end;
+      tie.to = open_end;
+    endfunction
+
+    // COUNT_SCRUBBED BY SWITCH CYCLE
+    // A logged scrub adds its fewest and most to the counts at once. The
+    // corrections raise the low count and lower the high one to what a single
+    // switch cycle in the shared range allows. The count only changes at the
+    // bounds of the logged outcomes, so the range is swept bound by bound.
+    function void tie_counts();
+      int     changes [longint][$];
+      int     lo_now [$];
+      int     hi_now [$];
+      int     lo;
+      int     hi;
+      longint sum_lo;
+      longint sum_hi;
+      longint s;
+      tied_from = tie.from;
+      tied_to = tie.to;
+      tied_stale = 0;
+      tied_lo = 0;
+      tied_hi = 0;
+      if (scrub_counts.size() == 0 || tie.from > tie.to)
+        return;
+      for (int e = 0; e < scrub_counts.size(); e++) begin
+        for (int k = 0; k < scrub_counts[e].from.size(); k++) begin
+          if (scrub_counts[e].from[k] > tie.from && scrub_counts[e].from[k] <= tie.to)
+            changes[scrub_counts[e].from[k]].push_back(e);
+          if (scrub_counts[e].to[k] >= tie.from && scrub_counts[e].to[k] < tie.to)
+            changes[scrub_counts[e].to[k] + 1].push_back(e);
+        end
+      end
+
+      sum_lo = 0;
+      sum_hi = 0;
+      for (int e = 0; e < scrub_counts.size(); e++) begin
+        scrub_counts[e].bounds(tie.from, lo, hi);
+        lo_now.push_back(lo - scrub_counts[e].fewest);
+        hi_now.push_back(hi - scrub_counts[e].most);
+        sum_lo += lo_now[e];
+        sum_hi += hi_now[e];
+      end
+      tied_lo = sum_lo;
+      tied_hi = sum_hi;
+
+      if (changes.first(s)) begin
+        do begin
+          for (int j = 0; j < changes[s].size(); j++) begin
+            int e;
+            e = changes[s][j];
+            scrub_counts[e].bounds(s, lo, hi);
+            sum_lo += lo - scrub_counts[e].fewest - lo_now[e];
+            sum_hi += hi - scrub_counts[e].most - hi_now[e];
+            lo_now[e] = lo - scrub_counts[e].fewest;
+            hi_now[e] = hi - scrub_counts[e].most;
+          end
+          if (sum_lo < tied_lo)
+            tied_lo = sum_lo;
+          if (sum_hi > tied_hi)
+            tied_hi = sum_hi;
+        end while (changes.next(s));
+      end
+    endfunction
+
+    // bounds of COUNT_SCRUBBED after this cycle's scrubs
+    function void update_scrubbed();
+      if (tied_stale || tied_from != tie.from || tied_to != tie.to)
+        tie_counts();
+      count_scrubbed = scrubbed_fewest + tied_lo;
+      count_scrubbed_max = scrubbed_most + tied_hi;
     endfunction
 
     function bit written_by_older(LaneItem it, SetState state, int way);
@@ -1033,8 +1164,8 @@ package alb_model_pkg;
         end
         msg = {msg, "]"};
         if (untied_ok) begin
-          msg = {msg, $sformatf(" only with a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d, which the other sets need",
-                                switch_from, switch_to)};
+          msg = {msg, $sformatf(" only with a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d, which the other sets of the write need",
+                                tie.from, tie.to)};
           release_switch();
         end
         errors.push_back(msg);
@@ -1118,6 +1249,8 @@ package alb_model_pkg;
       int      most;
       bit      known;
       bit      eligible [4];
+      bit      ranged;
+      ScrubCount counted;
       it = item_at(t - 7);
       if (it == null || !it.is_scrub)
         return;
@@ -1129,6 +1262,7 @@ package alb_model_pkg;
         set = it.scrub_row * 2 + s;
         next_states.delete();
         open_states.delete();
+        counted = new();
         fewest = way_count;
         most = 0;
         for (int i = 0; i < states[set].size(); i++) begin
@@ -1196,23 +1330,40 @@ package alb_model_pkg;
             end
             narrow_switch(outcome, mask_from[k], mask_to[k]);
             next_states.push_back(outcome);
+            counted.from.push_back(outcome.switch_from);
+            counted.to.push_back(outcome.switch_to);
+            counted.invalidated.push_back(invalidated);
           end
         end
 
         // No outcome fits a switch cycle that the other sets allow: the
         // check fails and every outcome is kept, untied.
         if (next_states.size() == 0) begin
-          errors.push_back($sformatf("lane %0d cycle %0d: scrub of set 0x%02x needs a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d that the other sets allow",
-                                     index, t, set, switch_from, switch_to));
+          errors.push_back($sformatf("lane %0d cycle %0d: scrub of set 0x%02x needs a GAP_TIMEOUT switch at L3 outside cycles %0d to %0d that the other sets of the write allow",
+                                     index, t, set, tie.from, tie.to));
           release_switch();
           next_states = open_states;
+          counted.from.delete();
         end
         states[set] = next_states;
         if (states[set].size() > 1)
           merge_states(set, t);
         tie_set(set, t);
-        count_scrubbed += fewest;
-        count_scrubbed_max += most;
+        scrubbed_fewest += fewest;
+        scrubbed_most += most;
+
+        // kept for COUNT_SCRUBBED where the count follows the switch cycle
+        ranged = 0;
+        for (int k = 0; k < counted.from.size(); k++) begin
+          if (counted.from[k] != -open_end || counted.to[k] != open_end)
+            ranged = 1;
+        end
+        if (ranged && fewest != most) begin
+          counted.fewest = fewest;
+          counted.most = most;
+          scrub_counts.push_back(counted);
+          tied_stale = 1;
+        end
       end
     endfunction
 
@@ -1222,6 +1373,7 @@ package alb_model_pkg;
       longint  add;
       bit      decay;
       longint  limit;
+      update_scrubbed();
       // the code register takes the code of this cycle's value
       for (int p = 0; p < path_count; p++) begin
         if (code_stale[p]) begin
@@ -1309,8 +1461,20 @@ package alb_model_pkg;
     function void open_gap_window(longint t, int new_gap);
       for (int s = 0; s < 256; s++)
         tie_set(s, t);
-      release_switch();
-      switch_from = t;
+
+      // the last write's counts keep the range that its sets settled on
+      tie_counts();
+      scrubbed_fewest += tied_lo;
+      scrubbed_most += tied_hi;
+      scrub_counts.delete();
+      tie_counts();
+
+      release_states();
+      if (opened_cycle != t) begin
+        opened_tie = new(t);
+        opened_cycle = t;
+      end
+      tie = opened_tie;
       gap_old = gap;
       gap = new_gap;
       gap_window_from = t;
@@ -1319,8 +1483,8 @@ package alb_model_pkg;
 
     function void close_gap_window(longint t);
       gap_window_to = t;
-      if (t + 1 < switch_to)
-        switch_to = t + 1;
+      if (t + 1 < tie.to)
+        tie.to = t + 1;
     endfunction
 
     function longint rate_of(int p);

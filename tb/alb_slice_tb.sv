@@ -1574,11 +1574,17 @@ module alb_slice_tb;
   // and not under 2000, and the lanes go idle as GAP_TIMEOUT is raised. Rows
   // scrubbed before the switch lose their flowlets, which then move to path 2
   // (path 11 carries their bytes, so its rate code is far above path 2's),
-  // and the later rows keep path 11. The model ties both outcomes to one
-  // switch cycle for all sets.
+  // and the later rows keep path 11. The model ties both outcomes, and
+  // COUNT_SCRUBBED, to one switch cycle for all sets of the four lanes.
   task automatic scrub_across_gap_write();
     bit [31:0] flow [4][256];
     bit [31:0] filler [4];
+    longint    value;
+
+    // Start from a fresh reset. An earlier write's window can leave the count
+    // open by many entries, which would hide a count that is two off.
+    reset_pulse(16);
+    run_cycles(8);
     write_word(4, 1, 8, 0);
     for (int l = 0; l < 4; l++)
       filler[l] = flow_of(0, 711);
@@ -1612,6 +1618,10 @@ module alb_slice_tb;
         next_cycle();
     end
     run_cycles(12);
+
+    // nothing is idle under the new gap, so the counts hold still while read
+    for (int l = 0; l < 4; l++)
+      read_word(l, 5, value);
   endtask
 
   task automatic test_wrap();
