@@ -78,7 +78,7 @@ main() {
         SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUF_CELL CLOCK_PORT_NAME CLOCK_PORT_BUFFER CLOCK_PORT_STEP SRAM_CLOCK_LEVELS_UP SRAM_CLOCK_WITH_GATES"
       # The top's own tree settings, hashed only where they exist
       if [ "$level" = alb_slice ]; then
-        variables="$variables TOP_CLOCK_BUFFER TOP_CLOCK_DELAY_BUFFER TOP_CTS_ARGS TOP_CLOCK_SLEW_TARGET TOP_CLOCK_GROUP_EARLY TOP_CLOCK_BALANCE_AIM
+        variables="$variables TOP_CLOCK_BUFFER TOP_CLOCK_DELAY_BUFFER TOP_CTS_ARGS TOP_CLOCK_SLEW_TARGET TOP_CLOCK_GROUP_EARLY TOP_CLOCK_BALANCE_AIM TOP_CLOCK_LOAD_MOVE TOP_INPUT_HOLD_EXTRA
           PARTITION_CLOCK_FILES"
       fi
       files="$flow_dir/lib/common.tcl $flow_dir/lib/clock_tree.tcl $flow_dir/lib/scan_restitch.tcl"

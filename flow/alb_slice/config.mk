@@ -104,16 +104,25 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 25 \
   -buf_list {$(CTS_BUF_LIST)}
 export TOP_CLOCK_SLEW_TARGET = 35
+# A clock buffer that is the only load of a net over the target is moved this
+# fraction of the way to its driver, once, before a halfway buffer is tried
+# (flow/lib/top_clock_done.tcl)
+export TOP_CLOCK_LOAD_MOVE = 0.5
 # Leaf groups of top registers more than this many ps before their mean get a
 # delay buffer (flow/lib/top_clock_done.tcl)
 export TOP_CLOCK_GROUP_EARLY = 18
 # The partitions' registers are aimed this many ps from the top registers' mean
-# in the placement estimate, each within 10 ps of it. Routing added 10.4 ps to
-# the lanes' branches against that estimate in slice_final_06 (pin arrival
-# 256.2 ps estimated, 266.6 ps routed, midway between early and late at SS),
-# and the lanes hold 69% of all flops, so the mean of all flops follows them:
-# aimed 10 ps early, they come within 10 ps of the top's registers once routed.
-export TOP_CLOCK_BALANCE_AIM = -10
+# in the placement estimate, and the sized last delay buffers bring each within
+# about 3 ps of it. Aimed 10 ps early, which allowed for the 10.4 ps that
+# routing added to the lanes' branches in slice_final_06, the trial with the
+# sized buffers put the port registers from -11.5 to +26.7 ps of the mean of
+# all flops at SS, the top's decoder registers at the late end. The lanes hold
+# most flops, so aiming them 8 ps later moves that mean about 7 ps later and
+# centres the window (runs/slice_clock_slew_01.rst).
+export TOP_CLOCK_BALANCE_AIM = -2
+# Minimum delay added in the flow to the inputs that feed partition pins, in
+# ps (flow/lib/top_clock_done.tcl)
+export TOP_INPUT_HOLD_EXTRA = 15
 export PRE_CTS_TCL  = $(FLOW_LIB)/top_clock.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/top_clock_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,5 @@
 # The flow sources hooks inside a procedure, so shared names are global.
-global block balance_corner delay_cell inserted partitions balance_offset
+global block balance_corner delay_cell inserted partitions balance_offset delay_sizes
 source $::env(FLOW_LIB)/common.tcl
 set block [ord::get_db_block]
 
@@ -120,9 +120,29 @@ proc halfway_buffer {driver iterm index} {
   $iterm disconnect
   $iterm connect $net
 }
+# A single load that is a buffer of the tree builder, moved part of the way
+# along the wire towards its driver, once, before a halfway buffer is tried.
+# The hubs' and partitions' own buffers stay at their pins. The
+# move lengthens only the load's own net, which its own repair can take, and
+# adds no level. A halfway buffer there added a level (about 30 ps at SS) to
+# the registers behind it: in slice_trial_08 the decoder's input registers
+# behind clkbuf_clone_45, whose load read 36.4 ps against the 35 ps target,
+# came 29.8 ps after the mean of all flops, 0.2 ps inside the port-register
+# skew limit. Moving the copy instead lengthened the nets above it, and the
+# repair ran out of rounds at 39.7 ps (runs/slice_clock_slew_01.rst).
+set load_moves {}
+proc move_load {driver iterm fraction} {
+  set load [$iterm getInst]
+  lassign [rect_um [$driver getBBox]] xl yl xh yh
+  lassign [centre [load_points [list $iterm]]] x y
+  set to_x [expr {($xl + $xh) / 2}]
+  set to_y [expr {($yl + $yh) / 2}]
+  place_at $load [expr {$x + $fraction * ($to_x - $x)}] [expr {$y + $fraction * ($to_y - $y)}]
+  return [expr {hypot($to_x - $x, $to_y - $y) * $fraction}]
+}
 set clock_repairs 0
 set last_repair ""
-for {set round 0} {$round < 80} {incr round} {
+for {set round 0} {$round < 120} {incr round} {
   lassign [worst_clock_net] slew inst loads
   if {$slew eq "" || $slew <= $clock_slew_target} break
   if {[list [$inst getName] $slew] eq $last_repair} {
@@ -146,6 +166,13 @@ for {set round 0} {$round < 80} {incr round} {
     set moved [clone_driver $inst $loads $round]
     set action [format "(%s), %d of %d loads to a copy" $master $moved [llength $loads]]
     set new_drivers [list [$inst getName] clkbuf_clone_$round]
+  } elseif {[string match clkbuf_* [[[lindex $loads 0] getInst] getName]] &&
+            ![dict exists $load_moves [[[lindex $loads 0] getInst] getName]]} {
+    set load [[lindex $loads 0] getInst]
+    dict set load_moves [$load getName] 1
+    set moved [move_load $inst [lindex $loads 0] $::env(TOP_CLOCK_LOAD_MOVE)]
+    set action [format "(%s), one load, %s moved %.1f um toward it" $master [$load getName] $moved]
+    set new_drivers [list [$inst getName] [$load getName]]
   } else {
     halfway_buffer $inst [lindex $loads 0] $round
     set action [format "(%s), one load, buffer halfway" $master]
@@ -229,6 +256,10 @@ proc add_delay {load_pin_name} {
     -location [list [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]] \
     -buffer_name clk_delay_$inserted -net_name clk_delay_$inserted
   estimate_parasitics -placement
+  # the tool appends a number to the name, so the new buffer is found as the
+  # driver of the load pin
+  set net [get_nets -of_objects [get_pins $load_pin_name]]
+  return [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
 }
 
 # LEAF GROUPS
@@ -316,14 +347,65 @@ puts [format "balance: %d delay buffers on early leaf groups, now %.1f ps apart"
 set balance_offset [expr {double($::env(TOP_CLOCK_BALANCE_AIM))}]
 puts [format "balance: partitions balanced %+.1f ps from the top registers' mean" $balance_offset]
 report_balance before
+# FINE BALANCE
+# A delay buffer moves a branch by about 25 ps, so the partitions could land
+# anywhere from 10 ps early to 15 ps late, and copies of one partition on
+# either side of the threshold. In the trial with the load moves three lanes
+# got a buffer of their own and the fourth did not, and the lanes' port
+# registers ended 25.2 ps before and 23.5 ps after the mean of all flops
+# (runs/slice_clock_slew_01.rst). Each chain therefore takes buffers until it
+# has passed the aim, and its last two are sized among buffers of 17 to 28 ps
+# (rise at SS with a light load) to come back nearest to it: the top's chain
+# for the sum over the partitions within a buffer of the aim, which moves the
+# lanes together, and a partition's own chain for that partition alone.
+set delay_sizes {BUFx12f BUFx6f BUFx4f BUFx16f BUFx3 BUFx10 BUFx2 BUFx12 BUFx5 BUFx24 BUFx8 BUFx4}
+proc tune_delay {buffer names} {
+  global delay_sizes
+  set best {}
+  foreach size $delay_sizes {
+    replace_cell $buffer ${size}_ASAP7_75t_L
+    estimate_parasitics -placement
+    set late [lateness]
+    set cost [tcl::mathop::+ {*}[lmap name $names {expr {abs([dict get $late $name])}}]]
+    if {![llength $best] || $cost < [lindex $best 1]} {
+      set best [list $size $cost]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]_ASAP7_75t_L
+  estimate_parasitics -placement
+  puts [format "balance: %s sized to %s, lateness %.1f ps summed over %s" \
+    $buffer [lindex $best 0] [lindex $best 1] [join $names]]
+}
+
+set top_delays {}
 for {set count 0} {$count < $most_buffers} {incr count} {
-  if {[tcl::mathfunc::max {*}[dict values [lateness]]] <= $tolerance} break
-  add_delay clk_top/A
+  if {[tcl::mathfunc::max {*}[dict values [lateness]]] <= 0} break
+  lappend top_delays [add_delay clk_top/A]
+}
+if {[llength $top_delays]} {
+  set near {}
+  dict for {name late} [lateness] {
+    if {$late > -30.0} {
+      lappend near $name
+    }
+  }
+  foreach buffer [lrange $top_delays end-1 end] {
+    tune_delay $buffer $near
+  }
 }
 foreach name [dict keys $partitions] {
+  set own {}
   for {set count 0} {$count < $most_buffers} {incr count} {
     if {[dict get [lateness] $name] >= -$tolerance} break
-    add_delay clk_$name/A
+    lappend own [add_delay clk_$name/A]
+  }
+  if {[llength $own]} {
+    while {[dict get [lateness] $name] < 0 && [llength $own] < $most_buffers} {
+      lappend own [add_delay clk_$name/A]
+    }
+    foreach buffer [lrange $own end-1 end] {
+      tune_delay $buffer [list $name]
+    }
   }
 }
 report_balance after
@@ -334,6 +416,18 @@ report_worst_slack -min -digits 1
 
 source $::env(FLOW_LIB)/scan_restitch.tcl
 estimate_parasitics -placement
+
+# HOLD AT THE PARTITIONS' INPUT PORTS
+# A partition's view holds its own clock tree inside its hold arcs, where the
+# 5% derate of the flat clock does not reach. Flat timing at FF read hold on
+# the lanes' descriptor inputs 12.3 ps worse than the flow's final report
+# (-0.7 ps against +11.6 ps, runs/slice_clock_slew_01.rst), about 5% of the
+# lanes' 274 ps insertion delay. The flow times the inputs that feed
+# partition pins with that much more minimum delay, and sign-off keeps the
+# committed SDC.
+set partition_inputs [get_ports {dsc* prb_req_ready prb_rsp_valid prb_rsp_dest* prb_rsp_path* prb_rsp_stamp* qd_*}]
+set_input_delay {*}[at_mean_arrival clk] -min -$::env(TOP_INPUT_HOLD_EXTRA) $partition_inputs
+puts "hold: [llength $partition_inputs] partition inputs timed with -$::env(TOP_INPUT_HOLD_EXTRA) ps of minimum delay"
 
 # REPAIR
 # Every input port's registers need hold delay of about the derates on the
