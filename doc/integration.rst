@@ -9,9 +9,9 @@ notes give what the chip team needs to place, supply, clock, configure and
 test it. Ports and registers are described in the Kaposvar-ALB interface, and
 the function in the Kaposvar-ALB slice specification.
 
-Layout figures come from the final layouts of release 1.0, lane_final_07,
-monitor_final_07 and slice_final_07, built by one ``make signoff`` in a
-clean checkout (runs/signoff_clean_02.rst). We read the outlines, pins, clock
+Layout figures come from the final layouts lane_final_07, monitor_final_07
+(those of release 1.0) and slice_final_08, built by one ``make signoff`` in a
+clean checkout of commit 6df7942 (runs/signoff_clean_03.rst). We read the outlines, pins, clock
 insertion delays and scan chains from each level's final database, netlist
 and parasitics with OpenROAD and OpenSTA sessions that only read them. Power
 and IR figures are those of each level's sign-off.
@@ -41,7 +41,7 @@ Outline
      - 327.360 x 220.590
      - 72,212.3
      - 72,511 at most
-     - slice_final_07
+     - slice_final_08
 
 The die sizes are those of each level's final database. The lane is
 smaller than in lane_final_05 (74.443 x 148.346 um), because its synthesis
@@ -211,7 +211,7 @@ the figure from which the port budgets count. SRAM clock pins and clock gates
 are not counted. Each cell gives the mean, with the earliest and latest flop
 in parentheses.
 
-.. list-table:: From the slice's clock pin (slice_final_07)
+.. list-table:: From the slice's clock pin (slice_final_08)
    :header-rows: 1
 
    * - Flops
@@ -221,52 +221,52 @@ in parentheses.
      - FF, 0.77 V, 0 C (ps)
    * - Slice, every flop
      - 21,061
-     - 494.3 (479.4 to 519.4)
-     - 374.3 (361.6 to 393.7)
-     - 305.3 (293.2 to 320.7)
+     - 527.3 (509.0 to 556.1)
+     - 399.5 (384.5 to 423.7)
+     - 326.1 (312.3 to 346.8)
    * - Slice, the top's own flops
      - 1,422
-     - 500.0 (483.8 to 519.4)
-     - 376.7 (364.6 to 393.7)
-     - 305.5 (295.9 to 320.7)
+     - 525.4 (509.0 to 556.1)
+     - 398.8 (388.7 to 423.7)
+     - 325.9 (315.0 to 346.8)
    * - Slice, flops of ``u_lane0``
      - 3,757
-     - 495.6 (484.0 to 513.1)
-     - 375.3 (363.5 to 386.5)
-     - 306.5 (294.9 to 315.0)
+     - 533.1 (521.5 to 550.5)
+     - 404.5 (392.7 to 415.7)
+     - 330.9 (319.3 to 339.4)
    * - Slice, flops of ``u_lane1``
      - 3,757
-     - 497.1 (485.5 to 514.6)
-     - 376.8 (365.0 to 388.0)
-     - 307.9 (296.3 to 316.4)
+     - 532.6 (521.0 to 550.1)
+     - 404.0 (392.2 to 415.2)
+     - 330.4 (318.8 to 338.9)
    * - Slice, flops of ``u_lane2``
      - 3,757
-     - 496.5 (484.9 to 513.9)
-     - 376.8 (365.0 to 388.0)
-     - 308.1 (296.5 to 316.6)
+     - 524.6 (513.0 to 542.1)
+     - 398.2 (386.4 to 409.4)
+     - 325.7 (314.1 to 334.2)
    * - Slice, flops of ``u_lane3``
      - 3,757
-     - 494.4 (482.8 to 511.9)
-     - 374.8 (363.0 to 386.0)
-     - 306.3 (294.6 to 314.7)
+     - 522.6 (511.0 to 540.0)
+     - 396.3 (384.5 to 407.5)
+     - 324.0 (312.3 to 332.4)
    * - Slice, flops of ``u_monitor``
      - 4,611
-     - 487.6 (479.4 to 500.0)
-     - 368.1 (361.6 to 379.2)
-     - 298.9 (293.2 to 309.5)
+     - 524.8 (516.6 to 537.2)
+     - 395.6 (389.0 to 406.7)
+     - 320.7 (315.0 to 331.3)
 
 We measured these with ``scripts/clock_insertion.tcl`` in OpenSTA, one
 corner a session, on the final netlists and parasitics of every level, each
 partition's read once for each of its instances, as
 ``scripts/clock_tree_check.tcl`` loads them, and took each flop's arrival as
-the sign-off command's SDC helper takes it. The lanes' flops are clocked
-3 to 6 ps before the top's mean at SS and the monitor's about 12 ps before it;
-the top's own flops spread over 36 ps at SS. With the 5% OCV derate the mean
-late arrival over every flop is 528.0 ps at SS, 399.1 ps at TT and 325.1 ps
-at FF, which is what the project's own clock check takes.
+the sign-off command's SDC helper takes it. At SS the lanes' flops are
+clocked from 2.8 ps before to 7.7 ps after the top's mean and the monitor's
+0.6 ps before it; the top's own flops spread over 47 ps. With the 5% OCV
+derate the mean late arrival over every flop is 562.9 ps at SS, 425.9 ps at
+TT and 347.2 ps at FF, which is what the project's own clock check takes.
 
 The port budgets count from the clock at a register of the top near the mean
-of the top's own flops, which is 500.0 ps after the ``clk`` pin at SS. The
+of the top's own flops, which is 525.4 ps after the ``clk`` pin at SS. The
 chip's tree should therefore reach a slice's ``clk`` pin that much ahead of
 the chip registers that face that slice, so that both sides are clocked
 together. The hand-off Liberty models carry the slice's own tree as
@@ -385,14 +385,14 @@ testbench's workload run at TT.
      - monitor_final_07
    * - ``alb_slice``
      - 1.33% on ``VDD``, over the monitor (0.99% on ``VSS``)
-     - 186.0
-     - slice_final_07
+     - 186.7
+     - slice_final_08
 
 The slice's IR figure rests on the bump array that the specification
 assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
 ``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
 pads, and the origin is half a pitch (25 um) in from the die's lower-left
-corner. On the die of slice_final_07 that gives 35 pads that overlap the
+corner. On the die of slice_final_08 that gives 35 pads that overlap the
 slice, seven columns by five rows, 18 for ``VDD`` and 17 for ``VSS``. The
 fifth row is centred 4.41 um beyond the north edge. Each pad feeds the M9
 straps of its own net at points 2 um apart, wherever a strap's full width
@@ -504,7 +504,7 @@ after the clock tree, so their lengths differ from chain to chain.
    * - 30 to 33
      - top
      - west
-     - 399, 333, 361, 329 (slice_final_07)
+     - 399, 333, 361, 329 (slice_final_08)
    * - ``scan_en``
      - every chain
      - west
@@ -586,7 +586,8 @@ pins, and one SPEF serves every timing corner, because the kit's extraction
 rules hold one corner.
 
 ``make handoff`` built and read back every view of the layouts above in the
-clean checkout of release 1.0 (runs/handoff_03.rst).
+clean checkout of commit 6df7942 (runs/handoff_04.rst), and those of
+release 1.0 in its own clean checkout (runs/handoff_03.rst).
 
 Estimates and open items
 ------------------------

@@ -722,12 +722,12 @@ The final layouts stay within these areas. The lane is 74.205 x 147.870 um
 fewer cells at the same starting utilization. The monitor keeps 179.977 x
 60.346 um through a fixed die size, and starts at 61.0% utilization
 (monitor_final_06 and monitor_final_07). The slice is sized from the
-partitions and is 327.360 x 220.590 um (slice_final_06 and slice_final_07).
+partitions and is 327.360 x 220.590 um (slice_final_06 to slice_final_08).
 
 The lanes sit in a row at the north edge, all in orientation R0, at most
 10 um apart, each under its own ``dsc<n>_`` and ``path<n>_`` pins. The monitor
 is centred below them, at the south edge and up to 10 um under the lanes (the
-core is whole rows tall, so the band is 9.88 um in slice_final_06 and slice_final_07), with its ``prb_*``
+core is whole rows tall, so the band is 9.88 um in slice_final_06 to slice_final_08), with its ``prb_*``
 and ``qd_*`` pins over the slice's. A strip of four rows (1.08 um) above the
 lanes and one of three rows (0.81 um) under the monitor hold one buffer for
 every slice port that meets a partition pin, so every port that switches has
@@ -765,9 +765,11 @@ Clock, power and test
   partitions' clock pins. The top's tree balances each partition by its
   pin's arrival plus the mean clock arrival over the partition's registers,
   which the partition's views step writes beside its slow view. It aims the
-  partitions 10 ps before the top registers' mean in its placement estimate,
-  since routing lengthens the lanes' branches by about that much
-  (runs/slice_balance_01.rst), and flat timing and the own clock check judge
+  partitions 2 ps before the top registers' mean in its placement estimate,
+  and sizes the last delay buffers of each branch so that every partition
+  lands within about 1 ps of that aim, which centres the port registers
+  around the mean of all flops once routed (runs/slice_balance_01.rst,
+  runs/slice_clock_slew_01.rst). Flat timing and the own clock check judge
   it. Each partition's ``clk`` pin drives a chain of BUFx12 buffers, at most
   40 um apart, to its tree's root.
 * The partitions route to M6 and put their power pins on M6 (M1 and M2 rails,

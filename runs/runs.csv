@@ -72,3 +72,8 @@ slice_place_09,alb_slice,place (release 1.0 clean rebuild; monitor_final_07 view
 slice_grt_07,alb_slice,global route (release 1.0 clean rebuild; partitions aimed 10 ps before the top's mean),6.7,0.0,20.0,0,,55788,,,,
 slice_final_07,alb_slice,final (release 1.0 clean rebuild; own clock check: skew +17.1 ps passes; slew 85.5 ps fails),35.6,0.0,16.6,0,0,55797,37.4,14.9,1619.0,14.9
 slice_trial_08,alb_slice,final (working-tree trial of commit c74ba26 on the release partitions; not a release layout; own clock check passes: slew 51.1 ps and skew +29.8 ps; flat setup +15.7 ps hold +2.1 ps; sign-off fails levels and record only),31.1,0.0,9.9,0,0,55828,28.3,11.4,,
+slice_trial_09,alb_slice,final (working-tree trial on the release partitions: one-load repairs move the load; own clock check passes: slew 53.8 ps and skew -25.2 ps; flat setup +25.6 ps hold +0.6 ps; no sign-off run),29.0,0.0,7.6,,,55830,,,,
+slice_trial_10,alb_slice,final (working-tree trial: last balance buffers sized; own clock check passes: slew 51.1 ps and skew +26.7 ps; flat hold fails at FF by 0.7 ps; no sign-off run),28.4,0.0,11.6,,,55820,,,,
+slice_trial_11,alb_slice,final (working-tree trial of commit 6df7942: aim -2 ps and 15 ps more minimum delay on partition inputs in the flow; own clock check passes: slew 51.1 ps and skew +18.6 ps; flat setup +7.3 ps hold +1.5 ps; no sign-off run),30.2,0.0,8.6,0,0,55847,,,,
+slice_grt_08,alb_slice,global route (clean rebuild of 6df7942; partitions balanced within 1 ps of the -2 ps aim),3.0,0.0,20.0,0,,55837,,,,
+slice_final_08,alb_slice,final (clean rebuild of 6df7942; own clock check passes: slew 51.1 ps and skew +18.6 ps; flat setup +7.3 ps hold +1.5 ps),30.2,0.0,8.6,0,0,55847,31.1,9.9,1640.9,9.9

@@ -32,15 +32,15 @@ alb_monitor,wire_length_um,147561
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7
-alb_slice,cell_area_um2,1045.68
+alb_slice,cell_area_um2,1095.58
 alb_slice,core_area_um2,71914.1
 alb_slice,die_area_um2,72212.3
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,1
-alb_slice,hold_slack_ns,0.014922
+alb_slice,hold_slack_ns,0.009945
 alb_slice,period_ns,0.833
-alb_slice,power_mw,185.955
-alb_slice,setup_slack_ns,0.037445
+alb_slice,power_mw,186.695
+alb_slice,setup_slack_ns,0.031118
 alb_slice,synth_cells,4675
 alb_slice,timed_endpoints,9012
-alb_slice,wire_length_um,72166.8
+alb_slice,wire_length_um,73606.8

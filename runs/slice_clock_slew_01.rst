@@ -150,3 +150,126 @@ What stays open: the fix has not been through a clean-checkout build, so the
 release keeps the pending row; the skew margin of 0.2 ps and the 215 more
 hold buffers need the aim or the late leaf groups looked at before the slice
 is rebuilt with it.
+
+Late leaf groups and the balance (trials 09 to 11)
+--------------------------------------------------
+
+The 29.8 ps of slice_trial_08 came from the decoder's input registers behind
+``clkbuf_leaf_75_clk_top_out_regs``. Its driver, a copy made by the repair
+(``clkbuf_clone_45``), read 36.4 ps at its one load against the 35 ps target
+and got a halfway buffer, which added a level of about 30 ps at SS:
+
+::
+
+   clock slew: 36.4 ps behind clkbuf_clone_45 (BUFx24_ASAP7_75t_L), one load, buffer halfway, output 17.5 to 15.8/17.4 ps
+       5   14.1   20.3   30.3  488.2 ^ clkbuf_3_1_0_clk_top_out_regs/Y (BUFx16f_ASAP7_75t_L)
+       1    5.0   13.3   39.2  527.5 ^ clkbuf_clone_45/Y (BUFx24_ASAP7_75t_L)
+       1    4.8   14.1   29.2  556.6 ^ clkbuf_half_53/Y (BUFx12_ASAP7_75t_L)
+      11    7.2   19.7   34.1  590.7 ^ clkbuf_leaf_75_clk_top_out_regs/Y (BUFx8_ASAP7_75t_L)
+
+Seven of the 60 repairs were halfway buffers. Each trial below ran the tree
+step on the release partitions in the working tree (flow/stage.sh, the
+slice's 8 threads from the tree step on; the step gave the same database at 4
+and 8 threads), and trials 09 and 10 went on to the final report, the clock
+check and flat timing.
+
+* Moving the one-load copy half way to its load, in place of the halfway
+  buffer, lengthened the nets above it. The repair climbed the tree and
+  stopped at its 80 rounds with 39.7 ps, and the leaf groups spread over
+  96.2 ps. Not taken further.
+* Trial 09 moves the load instead, when it is a buffer of the tree builder,
+  half way towards its driver, once; only its own net gets longer, and its
+  repair upsizes it. The hubs' and partitions' own buffers keep their
+  halfway buffers. The repair ended at 34.9 ps after 74 rounds (the limit is
+  now 120), and the top's leaf groups spread over 37.0 ps after the early
+  ones were delayed (48.6 ps in slice_trial_08). Routed, the clock check
+  passed with 53.8 ps and a port-register skew of -25.2 ps at SS, and flat
+  timing passed with hold +0.6 ps at FF. Three
+  lanes had got a delay buffer of their own and lane 0 had not, because
+  their lateness straddled the 10 ps threshold, so lane 0's port registers
+  came 25.2 ps before the mean of all flops and lane 1's 23.5 ps after it.
+* Trial 10 sizes the last delay buffer of each balance chain among buffers
+  of 17.3 to 27.7 ps (rise at SS, light load), to bring the lanes together
+  and each partition nearest to the aim. All four lanes and the monitor came
+  within 2.4 ps of it. Routed, the clock check passed with 51.1 ps and
+  +26.7 ps, the port registers lying from -11.5 ps (monitor) to +26.7 ps
+  (the top's decoder) of the mean. Flat timing failed hold at FF by 0.7 ps
+  on the lanes' descriptor inputs, where the flow's final report read
+  +11.6 ps:
+
+::
+
+   func  FF     u_lane1           225.8       -0.7
+   Startpoint: dsc1_dest[0] (input port clocked by clk)
+   Endpoint: u_lane1/l0_dest[0]$_DFF_P_
+                  -0.7   slack (VIOLATED)
+
+  The input delay counts from a lane register near the mean of all flops,
+  early at 304.7 ps, and the capture register is clocked late at 346.7 ps,
+  both through the lane's own tree. In the flow the lane is a view, whose
+  hold arcs hold that tree without the 5% derate, so the flow read the path
+  12.3 ps better, about 5% of the lane's 274 ps insertion delay.
+* Trial 11 (commit 6df7942) takes buffers in each balance chain until it has
+  passed the aim and sizes the last two, which brought every partition
+  within 1.0 ps of the aim in the estimate. The aim moves from -10 to -2 ps
+  to centre trial 10's window of port registers, and the flow times the 423
+  inputs that feed partition pins with 15 ps more minimum delay (the
+  committed SDC is unchanged for sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repairs, worst estimate
+     - Leaf groups apart
+     - Clock slew at SS
+     - Port-register skew
+     - Flat setup SS / hold FF
+     - Hold buffers
+   * - slice_trial_08
+     - 60, 34.4 ps
+     - 48.6 ps
+     - 51.1 ps
+     - +29.8 ps
+     - +15.7 / +2.1 ps
+     - 1,881
+   * - trial 09
+     - 74, 34.9 ps
+     - 37.0 ps
+     - 53.8 ps
+     - -25.2 ps
+     - +25.6 / +0.6 ps
+     - 1,890
+   * - trial 10
+     - 74, 34.9 ps
+     - 37.0 ps
+     - 51.1 ps
+     - +26.7 ps
+     - +25.6 / -0.7 ps
+     - 1,763
+   * - trial 11
+     - 74, 34.9 ps
+     - 37.0 ps
+     - 51.1 ps
+     - +18.6 ps
+     - +7.3 / +1.5 ps
+     - 2,130
+
+Trial 11 passes the clock check at every corner in both modes (51.1 ps and
++18.6 ps at SS, 42.7 ps and +15.8 ps at TT, 41.6 ps and +14.2 ps at FF) and
+flat timing in both modes. The flow's final report read setup +30.2 ps and
+hold +8.6 ps. What it costs and what stays tight:
+
+* The input margin added 367 hold buffers at the top (1,763 in trial 10,
+  2,130 now).
+* Flat hold at FF is now led by the scan inputs into the lanes' chains
+  (``scan_in[5]`` to ``u_lane0/path_tag[7]``, +1.5 ps), which are not among
+  the inputs given the margin; the descriptor inputs no longer lead.
+* Flat setup at SS fell from +25.6 to +7.3 ps, on ``scan_in[29]`` into the
+  monitor's ``u_regs.replies[20]``, because the monitor is now clocked about
+  8 ps later against the top's registers.
+
+The slice's stages are the same at a fixed thread count, and the partitions
+of the clean rebuild came out byte for byte those of release 1.0, so trial 11
+is the layout that the clean rebuild of commit 6df7942 gives
+(runs/signoff_clean_03.rst).

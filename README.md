@@ -10,56 +10,64 @@ the configuration packets, the register bus and the metric broadcast. The
 specification is doc/spec.rst and the ports and registers are in
 doc/interface.rst.
 
-![Slice after routing (slice_final_07, release 1.0)](runs/slice_final.png)
+![Slice after routing (slice_final_08)](runs/slice_final.png)
+
+## Current state
+
+Commit 6df7942 was rebuilt from a clean checkout, with an empty build folder
+and an empty HOME, by one `make signoff` (runs/signoff_clean_03.rst). The
+lane and the monitor came out byte for byte those of release 1.0
+(lane_final_07 and monitor_final_07), and the slice is new (slice_final_08):
+its tree step no longer adds a level for a single slow load, sizes the last
+delay buffers of its balance so that every partition lands within about
+1 ps of the aim, and times the inputs that feed partition pins with 15 ps
+more minimum delay (runs/slice_clock_slew_01.rst).
+
+Every level ends in SIGNOFF PASS (lane and monitor 27 checks passed, slice
+28 with DRC and the levels check). Flat timing across the hierarchy passes
+in both modes at SS and FF (setup +7.3 ps at SS, hold +1.5 ps at FF). Every
+own check passes but one, so the design is not signed off by the project's
+own bar: the monitor's starting utilization is 61.0% against 56%, since it
+keeps its frozen outline with 990 more flops (signoff/pending,
+runs/monitor_utilization_01.rst). The slice's clock slew, which failed in
+release 1.0 (85.5 ps), is now 51.1 ps at SS, with the port-register skew at
++18.6 ps.
 
 ## Release 1.0
 
 Release 1.0 is commit cb0c954 (tag v1.0): one `make signoff` and one
-`make handoff` in a clean checkout of it, with an empty build folder and an
-empty HOME, rebuilt every level from its RTL (runs/signoff_clean_02.rst).
-Its layouts are lane_final_07 (every sign-off figure equal to
-lane_final_06's), monitor_final_07 and slice_final_07, and its release notes
-are doc/release_notes.rst. The commits after it add the release's documents
-and run records, a measurement script, and one change to the top's
-clock-slew repair (commit c74ba26) that is not in the release layouts; its
-trial is in runs/slice_clock_slew_01.rst.
-
-The sign-off command gives SIGNOFF PASS with `--release` at every level
-(lane and monitor 28 checks passed, slice 29) on the release layouts. Flat timing across the hierarchy passes in both modes at SS and FF (setup
-+25.6 ps at SS, hold +3.8 ps at FF). Two of the project's
-own checks fail and stand in signoff/pending, so the design is not signed
-off by the project's own bar: the monitor's starting utilization (61.0%
-against 56%, since it keeps its frozen outline with 990 more flops) and the
-clock slew on the slice's output-clock leaves (85.5 ps at SS on 7 pins
-against 60). The two other own-check misses of the last round are fixed:
-the monitor's clock-port slew (48.5 ps) and the slice's port-register skew
-(+17.1 ps).
+`make handoff` in a clean checkout of it rebuilt every level from its RTL
+(runs/signoff_clean_02.rst). Its layouts are lane_final_07, monitor_final_07
+and slice_final_07, and its release notes are doc/release_notes.rst. It
+gave SIGNOFF PASS with `--release` at every level, and two own checks failed
+in it: the monitor's starting utilization and the slice's clock slew.
 
 ## Targets and results
 
-Figures come from the clean rebuild of release 1.0 (runs/signoff_clean_02.rst;
-runs/signoff.csv, recorded by it) unless a run is named.
+Figures come from the clean rebuild of commit 6df7942
+(runs/signoff_clean_03.rst; runs/signoff.csv, recorded by it) unless a run is
+named. The lane and the monitor are those of release 1.0.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Decisions per ns, four lanes | 4.76 or more | 4.7638 | bench, workload |
 | Descriptor to path | 8 cycles or less | 7 | bench, every run |
 | Dead path after the probe timeout | 8.0 us or less | 7.277 us (worst case 7.93 us by derivation) | bench, dead_line; review finding 17 |
-| Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 85%; slice 96.7%, 100% | signoff mutants |
+| Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 90%; slice 96.7%, 100% | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | every level passes | signoff coverage |
-| Setup at SS, 833 ps | 0 ps | lane +27.6 ps, monitor +25.6 ps, slice +37.4 ps; flat +25.6 ps | signoff slack; scripts/flat_timing.tcl |
-| Hold at FF | 0 ps | lane +10.0 ps, monitor +6.4 ps, slice +14.9 ps; flat +3.8 ps | signoff slack; scripts/flat_timing.tcl |
-| Slew | 320 ps (Liberty) | worst 271.3 ps (lane), 294.6 ps (monitor), 283.6 ps (slice) at SS | signoff electrical |
+| Setup at SS, 833 ps | 0 ps | lane +27.6 ps, monitor +25.6 ps, slice +31.1 ps; flat +7.3 ps | signoff slack; scripts/flat_timing.tcl |
+| Hold at FF | 0 ps | lane +10.0 ps, monitor +6.4 ps, slice +9.9 ps; flat +1.5 ps | signoff slack; scripts/flat_timing.tcl |
+| Slew | 320 ps (Liberty) | worst 271.3 ps (lane), 294.6 ps (monitor), 308.0 ps (slice) at SS | signoff electrical |
 | Static IR drop | 1.0% a partition, 2.0% the top | lane 0.25%, monitor 0.26%, slice 1.33% | signoff ir |
-| Power (SRAMs at 4 and 5 mW) | none | lane 37.6 mW, monitor 32.1 mW, slice 186.0 mW | signoff power |
+| Power (SRAMs at 4 and 5 mW) | none | lane 37.6 mW, monitor 32.1 mW, slice 186.7 mW | signoff power |
 | Die area | lane 11,044, monitor 10,861, slice 72,511 um2 | 10,972.7, 10,860.9, 72,212.3 um2 | signoff goals |
-| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 48.5 ps, slice 85.5 ps (fails, at SS; 71.0 at TT, 65.1 at FF) | scripts/clock_tree_check.tcl |
-| Port-register skew | 30 ps (own check) | lane +19.4 ps, monitor +13.3 ps, slice +17.1 ps (SS) | scripts/clock_tree_check.tcl |
-| SLVT share | 25% of cells | lane 16.2%, monitor 11.0%, top 3.3% | check_floorplan |
+| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 48.5 ps, slice 51.1 ps (SS) | scripts/clock_tree_check.tcl |
+| Port-register skew | 30 ps (own check) | lane +19.4 ps, monitor +13.3 ps, slice +18.6 ps (SS) | scripts/clock_tree_check.tcl |
+| SLVT share | 25% of cells | lane 16.2%, monitor 11.0%, top 3.2% | check_floorplan |
 | Scan chains | 800 flops or less | lane 603 to 654, monitor 727 to 789, top 329 to 399 | check_floorplan, scan_shift |
 | Channels | 10 um or less | lanes 9.987 um apart, band 9.878 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 61.0% (fails) | check_floorplan |
-| Hold buffers | none | lane 838, monitor 456, top 1,666 | flow summaries (runs/*_final_summary.txt) |
+| Hold buffers | none | lane 838, monitor 456, top 2,130 | flow summaries (runs/*_final_summary.txt) |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
@@ -104,8 +112,14 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   (runs/scrub_tie_01.rst: the old model passed a planted fault that the tied
   one fails) are fixed at their cause, each with its review finding.
 - Every mutant that survived the last draws at the monitor and the slice is
-  killed by a new check, shown equivalent, or gone with its line, except one
-  (runs/mutants_survivors_01.rst).
+  killed by a new check, shown equivalent, or gone with its line
+  (runs/mutants_survivors_01.rst). The last, monitor mutant 102, is killed by
+  a check in run schedule that compares the reply port's timing after a
+  merged write with that after a plain one (runs/mutant_102_01.rst).
+- The bench's model ties the scrub outcomes of a GAP_TIMEOUT write to all
+  lanes to one switch cycle across the four lanes, and COUNT_SCRUBBED to it;
+  two planted faults pass the per-lane model and fail the shared one
+  (runs/scrub_tie_02.rst).
 - Hold buffers: the chains are regrouped by clock leaf once the tree exists,
   the monitor's SRAMs are clocked one level up the tree and the lane's metric
   table from the clock gates' leaves (runs/hold_classes_01.rst).
@@ -133,27 +147,29 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 - Release 1.0: one `make signoff` and one `make handoff` in a clean
   checkout, and `signoff run --release` on every level
   (runs/signoff_clean_02.rst).
+- The slice's clock slew: the tree step's slew repair reads each driver's
+  slew around its repair (commit c74ba26), moves a single slow load of the
+  tree builder towards its driver instead of adding a level, and the balance
+  sizes the last two delay buffers of each chain, so that the lanes land
+  together. Slew went from 85.5 to 51.1 ps at SS with the port-register skew
+  at +18.6 ps, in a clean rebuild (runs/slice_clock_slew_01.rst,
+  runs/signoff_clean_03.rst).
 
 ## What is open
 
 - signoff/pending: the monitor's starting utilization (61.0% against 56%).
   The sweep marks' 990 flops came after the freeze, and the monitor keeps
-  the outline that the locked die-area goal and the slice rest on.
-- signoff/pending: the clock slew on the slice's output-clock leaves, 85.5 ps
-  at SS on 7 pins against 60 (71.0 at TT and 65.1 at FF, one pin each). In
-  the release's tree step the top's slew repair stopped after one upsize at
-  an estimate of 84.8 ps that did not follow its driver; a rule that split
-  such drivers instead put 40 buffers in a row before one clock gate and was
-  reverted. The loads' slews read the same after every swap unless the
-  driver's own slew is read around it; commit c74ba26 does that, and a trial
-  of the slice in the working tree (slice_trial_08, not a release layout)
-  passes the clock check (51.1 ps, skew +29.8 ps) and flat timing (setup
-  +15.7 ps, hold +2.1 ps; runs/slice_clock_slew_01.rst). The slice still
-  has to be rebuilt with it from a clean checkout.
-- The top's scan paths still take most of its hold buffers: their natural
-  hold slack is about 20 to 22 ps, right at the slice's 20 ps repair margin,
-  which was set when the old views read hold 5 ps optimistic
-  (runs/hold_classes_01.rst).
+  the outline that the locked die-area goal and the slice rest on. The
+  synthesis settings bring it to 59.7% at best; the rest needs the monitor's
+  logic to shrink by about 430 um2 (runs/monitor_utilization_01.rst).
+- Flat timing passes with little to spare: hold +1.5 ps at FF on the scan
+  inputs into the lanes' chains, which the flow's 15 ps input margin does not
+  cover, and setup +7.3 ps at SS on a scan input into the monitor in the
+  functional mode (runs/slice_clock_slew_01.rst, trial 11).
+- The top takes 2,130 hold buffers, 464 more than slice_final_07, most of
+  them for that input margin. The top's scan paths still take many of them:
+  their natural hold slack is about 20 to 22 ps, right at the slice's 20 ps
+  repair margin (runs/hold_classes_01.rst).
 - The input ports' minimum delay of 0 ps is the second class of hold buffers
   at every level; the budgets are unchanged.
 - After a pass in which many paths die, probe replies wait up to about a pass
@@ -161,14 +177,14 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   untaken replies would trip in such a run.
 - Stale-only sweep changes still give way to waiting updates and are not
   bounded; only deaths are (review finding 17).
-- Monitor mutant 102 survives: it costs a write slot and breaks no promise of
-  the specification.
 - The register-bus bench and the run wrap (at the monitor and the slice) run
   as extra benches, outside the gate-level simulation.
-- The bench's scrub check ties outcomes per lane, not across lanes, and
-  COUNT_SCRUBBED is not tied to the switch cycle.
+- The bench ties COUNT_SCRUBBED to the range of switch cycles that the path
+  beats leave without narrowing it, and writes to single lanes are not tied
+  to each other (runs/scrub_tie_02.rst).
 - The slice's IR figure depends on an assumed bump array (50 um pitch,
   16 um pads, origin half a pitch from the die corner).
+- `signoff run --release` was not run on slice_final_08.
 
 ## Layout
 
