@@ -133,12 +133,12 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 - The monitor's clock port drives a chain of buffers to its tree's root, as
   the lane's does: its worst clock slew went from 69.6 to 48.5 ps at SS
   (runs/monitor_final_07.rst).
-- The slice's tree step aims the partitions 10 ps before the top registers'
-  mean, which allows for what routing adds to the lanes' branches: in the
-  flat clock at SS the lanes now come 3 to 6 ps before the top's registers
-  (30 ps after them before), and the port registers lie from -15.8 to
-  +17.1 ps of the mean flop arrival (-32.4 ps before;
-  runs/slice_balance_01.rst).
+- The slice's port-register skew: release 1.0's tree step aimed the
+  partitions 10 ps before the top registers' mean, which took the skew from
+  -32.4 to +17.1 ps (runs/slice_balance_01.rst). Since slice_final_08 the
+  aim is 2 ps before it, reached within about 1 ps by sized delay buffers,
+  and the port registers lie within +18.6 ps of the mean flop arrival
+  (runs/slice_clock_slew_01.rst).
 - `make handoff` builds every hand-off view from the final databases and
   reads each back (runs/handoff_01.rst), and it ran in the clean checkout of
   release 1.0 (runs/handoff_03.rst). doc/integration.rst gives the outlines,
@@ -200,10 +200,10 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   -final, -views, -signoff, -check; -final includes the VT swap on the
   extracted database). `make signoff` builds every level from
   its RTL to GDS and runs the sign-off command, the project's own checks and
-  flat timing on each (2 h 20 min once the partitions are built; about
-  3 h 35 min from a clean checkout when `make -j2 lane-views monitor-views`
-  builds the two partitions side by side first, as in
-  runs/signoff_clean_02.rst).
+  flat timing on each (about 2 h 30 min once the partitions are built, and
+  about 3 h 40 min from a clean checkout when `make -j2 lane-views
+  monitor-views` builds the two partitions side by side first, as in
+  runs/signoff_clean_02.rst and runs/signoff_clean_03.rst).
 - signoff/, designs/: the sign-off configurations, their locked limits and
   the design descriptions.
 - scripts/: the project's own checks (floorplan and scan targets, scan shift,
