@@ -49,5 +49,5 @@ The slice's views:
 
 Nothing that the target writes is committed. The limits that handoff_01
 lists for the Liberty models (no derates, scalar setup and hold, no
-power-pin groups) still hold. ``signoff run --release`` was not run on these
-layouts.
+power-pin groups) still hold. The slice's ``signoff run --release`` passed on
+this layout (runs/signoff_clean_03.rst).

@@ -156,7 +156,11 @@ trial 10).
 What was not run
 ----------------
 
-* ``signoff run --release`` was not run on these layouts.
+* ``signoff run signoff/alb_slice.toml --release`` ran afterwards in the same
+  checkout (03:02 to 03:49) and gave SIGNOFF PASS with 29 checks passed,
+  DRC and record (17 of 17 against the figures just recorded) among them.
+  It was not run on the lane and the monitor, which passed it in release 1.0
+  on the same layouts with the former bench.
 * The lock check does not apply in the clone; it ran in the working tree.
 * The partitions' sign-off is that of this run; the layouts are those of
   release 1.0, so their figures equal the release's.

@@ -184,7 +184,9 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   to each other (runs/scrub_tie_02.rst).
 - The slice's IR figure depends on an assumed bump array (50 um pitch,
   16 um pads, origin half a pitch from the die corner).
-- `signoff run --release` was not run on slice_final_08.
+- `signoff run --release` ran on slice_final_08 only (SIGNOFF PASS, 29
+  checks); the lane and the monitor passed it in release 1.0 on the same
+  layouts, before the bench's new checks.
 
 ## Layout
 
