@@ -29,7 +29,8 @@ main() {
       previous=""
       variables="VERILOG_FILES SDC_FILE CORNER ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS
         SYNTH_HIERARCHICAL ABC_AREA ABC_CLOCK_PERIOD_IN_PS VERILOG_TOP_PARAMS
-        ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS"
+        ADDITIONAL_LEFS ADDITIONAL_LIBS DONT_USE_CELLS SYNTH_CANONICALIZE_TCL CLOCK_GATE_CELL
+        CLOCK_GATE_MIN_FLOPS"
       files="$flow_dir/rtl_files.py"
       targets="do-yosys-canonicalize do-yosys do-1_synth"
       result=$results/1_synth.odb

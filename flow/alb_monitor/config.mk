@@ -17,6 +17,16 @@ export CORE_UTILIZATION =
 export DIE_AREA  = 0 0 179.977 60.346
 export CORE_AREA = 0.27 0.27 179.707 60.076
 export PDN_TCL = $(FLOW_LIB)/pdn_block.tcl
+
+# CLOCK GATES
+# Registers that share an enable take an integrated clock gate in place of a
+# hold multiplexer at every flop (flow/lib/synth_clock_gates.tcl). The sweep
+# marks' rings, the update queues' slots and the settings registers are the
+# largest groups. Without the gates the netlist filled 61.0% of the frozen
+# outline against the specification's 56% (runs/monitor_utilization_02.rst).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/synth_clock_gates.tcl
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 8
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 

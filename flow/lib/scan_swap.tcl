@@ -55,6 +55,44 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATES' TEST ENABLE
+# A gate that synthesis put in front of registers with a shared enable
+# (flow/lib/synth_clock_gates.tcl) has its test enable tied low. It goes on the
+# scan enable, as the RTL's own gates have it, so that shifting opens every
+# gate. A tie cell left without loads goes with it.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  if {$old_net eq $scan_enable} {
+    continue
+  }
+  if {$old_net ne "NULL"} {
+    $test_pin disconnect
+    set loads 0
+    set ties {}
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $test_pin connect $scan_enable
+  incr gates
+}
+puts "scan: $gates clock gates' test enables put on the scan enable"
+
 if {[llength $kept] > 0} {
   error "flops without a scan twin: [lrange $kept 0 10]"
 }
