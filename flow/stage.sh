@@ -53,6 +53,11 @@ main() {
         SCAN_CHAIN_BITS SCAN_CHAIN_LIMIT CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
         CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_BUFFER_PORTS"
       files="$flow_dir/lib/common.tcl $flow_dir/lib/scan_stitch.tcl"
+      # The split of synthesis's clock gates, hashed only where a level sets it
+      if grep -q '^export CLOCK_GATE_MAX_FLOPS' "$config"; then
+        variables="$variables CLOCK_GATE_MAX_FLOPS"
+        files="$files $flow_dir/lib/gate_split.tcl $flow_dir/lib/global_place_done.tcl"
+      fi
       targets="do-place"
       result=$results/3_place.odb
       ;;
@@ -62,6 +67,11 @@ main() {
         GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_CHAIN_BITS SCAN_CHAIN_LIMIT
         CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_BUFFER_PORTS"
       files="$flow_dir/lib/common.tcl $flow_dir/lib/scan_stitch.tcl"
+      # The split of synthesis's clock gates, hashed only where a level sets it
+      if grep -q '^export CLOCK_GATE_MAX_FLOPS' "$config"; then
+        variables="$variables CLOCK_GATE_MAX_FLOPS"
+        files="$files $flow_dir/lib/gate_split.tcl $flow_dir/lib/global_place_done.tcl"
+      fi
       targets="do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp"
       result=$results/3_3_place_gp.odb
       ;;

@@ -27,6 +27,11 @@ export PDN_TCL = $(FLOW_LIB)/pdn_block.tcl
 export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/synth_clock_gates.tcl
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS = 8
+# After global placement each gate's registers are split by place into groups
+# of at most CLOCK_GATE_MAX_FLOPS, each behind its own copy of the gate
+# (flow/lib/gate_split.tcl), so that no gate carries a deep tree of its own.
+export CLOCK_GATE_MAX_FLOPS = 64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place_gates.tcl
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -30,7 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # SRAMs matching SRAM_CLOCK_WITH_GATES take only leaves that clock the clock
-# gates, since the registers that write them sit behind those gates
+# gates, since the registers that write them sit behind those gates. Other
+# SRAMs take only leaves of registers: in the monitor, whose synthesis adds
+# clock gates, the nearest leaf of one bank fed gates, and its SRAM's buffer
+# one level up loaded the root of the gates' tree, which clocked every gate
+# 10 ps later (runs/monitor_utilization_02.rst).
 set with_gates [expr {[info exists ::env(SRAM_CLOCK_WITH_GATES)] ? $::env(SRAM_CLOCK_WITH_GATES) : {}}]
 
 set leaf_master ""
@@ -49,7 +53,7 @@ foreach entry $::sram_clock_pins {
   }
   foreach candidate $leaves {
     lassign $candidate leaf leaf_root leaf_gates
-    if {$leaf_root ne $root || ($gated_writer && !$leaf_gates)} continue
+    if {$leaf_root ne $root || $gated_writer != $leaf_gates} continue
     lassign [rect_um [$leaf getBBox]] bxl byl bxh byh
     set distance [expr {abs(($bxl + $bxh) / 2 - $pin_x) + abs(($byl + $byh) / 2 - $pin_y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
