@@ -74,11 +74,23 @@ early-slice: macro-views
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the signoff command and the project's own
-# checks on each, then flat timing across the hierarchy. Every part runs, and
-# the target fails if any of them failed.
+# checks on each, then flat timing across the hierarchy. Once the partitions'
+# views exist, the slice is built while the partitions are signed off (a flow
+# that needs a level's folder while another holds it waits for it). Every
+# part runs, and the target fails if any of them failed.
 signoff:
 	@status=0; \
-	for target in lane-signoff monitor-signoff slice-signoff slice-flat; do \
+	$(MAKE) -j2 lane-views monitor-views || { echo "signoff: partition views failed"; status=1; }; \
+	$(MAKE) -j2 signoff-partitions slice-final || { echo "signoff: partitions or slice-final failed"; status=1; }; \
+	for target in slice-signoff slice-flat; do \
+	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-partitions
+signoff-partitions:
+	@status=0; \
+	for target in lane-signoff monitor-signoff; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -11,14 +11,15 @@ repo_dir=$(dirname "$flow_dir")
 # scan twin, so flops must map to DFFHQN, which swaps pin for pin to SDFH.
 export TMPDIR=/tmp
 
-# One flow at a time in a level's build folder; printing variables needs no lock
+# One flow at a time in a level's build folder, a second one waiting for the
+# first; printing variables needs no lock
 work=$repo_dir/build/flow/$level
 if [ -z "${FLOW_LOCK_HELD:-}" ] && [[ "${1:-}" != print-* ]]; then
   mkdir -p "$work"
   exec 9>"$work/flow.lock"
   if ! flock -n 9; then
-    echo "orfs.sh: another flow is running in $work" >&2
-    exit 1
+    echo "orfs.sh: waiting for another flow in $work" >&2
+    flock 9
   fi
   export FLOW_LOCK_HELD=1
 fi

@@ -87,12 +87,18 @@ main() {
       variables="LAYER_PARASITICS_FILE CTS_BUF_LIST CTS_ARGS CTS_BUF_DISTANCE CTS_CLUSTER_SIZE
         CTS_CLUSTER_DIAMETER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING LEVEL_SDC
         SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT HOLD_BUF_CELL CLOCK_PORT_NAME CLOCK_PORT_BUFFER CLOCK_PORT_STEP SRAM_CLOCK_LEVELS_UP SRAM_CLOCK_WITH_GATES"
+      files="$flow_dir/lib/common.tcl $flow_dir/lib/clock_tree.tcl $flow_dir/lib/scan_restitch.tcl"
       # The top's own tree settings, hashed only where they exist
       if [ "$level" = alb_slice ]; then
         variables="$variables TOP_CLOCK_BUFFER TOP_CLOCK_DELAY_BUFFER TOP_CTS_ARGS TOP_CLOCK_SLEW_TARGET TOP_CLOCK_GROUP_EARLY TOP_CLOCK_BALANCE_AIM TOP_CLOCK_LOAD_MOVE TOP_INPUT_HOLD_EXTRA
           PARTITION_CLOCK_FILES"
+        files="$files $flow_dir/lib/clock_slew_repair.tcl"
       fi
-      files="$flow_dir/lib/common.tcl $flow_dir/lib/clock_tree.tcl $flow_dir/lib/scan_restitch.tcl"
+      # A partition's slew repair, hashed only where a level sets it
+      if grep -q '^export CLOCK_SLEW_TARGET' "$config"; then
+        variables="$variables CLOCK_SLEW_TARGET CLOCK_LOAD_MOVE"
+        files="$files $flow_dir/lib/clock_slew_repair.tcl $flow_dir/lib/cts_done.tcl"
+      fi
       targets="do-cts"
       result=$results/4_cts.odb
       ;;
@@ -177,6 +183,17 @@ main() {
     } | tee "$stamps/$stage.inputs.new" | sha256sum | cut -d' ' -f1
   }
 
+  # One flow at a time in a level's build folder. A second one waits, and
+  # reads the stamps only once it holds the folder, so that a stage that the
+  # first one just ran is kept (make signoff builds the slice while the
+  # partitions are signed off, and both ask for the partitions' stages).
+  exec 9>"$work/flow.lock"
+  if ! flock -n 9; then
+    echo "stage.sh: waiting for another flow in $work" >&2
+    flock 9
+  fi
+  export FLOW_LOCK_HELD=1
+
   if [ -n "$previous" ] && [ ! -f "$stamps/$previous" ]; then
     echo "stage.sh: $level $previous has not run" >&2
     exit 1
@@ -188,14 +205,6 @@ main() {
     rm -f "$stamps/$stage.inputs.new"
     exit 0
   fi
-
-  # One flow at a time in a level's build folder
-  exec 9>"$work/flow.lock"
-  if ! flock -n 9; then
-    echo "stage.sh: another flow is running in $work" >&2
-    exit 1
-  fi
-  export FLOW_LOCK_HELD=1
 
   rm -f "$stamps/$stage"
   echo "$level $stage: running $targets"

@@ -55,3 +55,12 @@ export CLOCK_PORT_STEP = 40
 # fed one level further up the tree, so the banks are clocked before their
 # flops: read paths gain that time and the inputs need less hold delay.
 export SRAM_CLOCK_LEVELS_UP = 1
+
+# CLOCK SLEW
+# The gates' own tree came out with long last nets (80.5 ps of slew at SS in
+# the own check, against 60), which the slice's repair of its top tree takes
+# in this level too (flow/lib/cts_done_slew.tcl), with the slice's move of a
+# single load halfway toward its driver.
+export POST_CTS_TCL = $(FLOW_LIB)/cts_done_slew.tcl
+export CLOCK_SLEW_TARGET = 40
+export CLOCK_LOAD_MOVE = 0.5
