@@ -274,12 +274,17 @@ Findings
        (11,790 um2 against the frozen 10,861 um2), and the slice's height,
        which follows the monitor's, past its own outline.
      - medium
-     - The monitor keeps its frozen outline and starts above 56%. The
-       chip's outline is kept over the partition's starting utilization.
+     - The monitor keeps its frozen outline. Synthesis settings alone
+       reached 59.7% (monitor_utilization_01). The monitor's synthesis now
+       puts registers that share an enable behind clock gates instead of
+       hold multiplexers, which takes its netlist from 6,527 to 6,022 um2
+       with the RTL unchanged; the gates are split by place and their test
+       enable is ``scan_en``.
      - Floorplan check and sign-off's die-area goal on the monitor
-     - the die-area goals pass at the monitor (10,860.9 um2) and the slice
-       (72,212.3 um2); the floorplan check fails at 61.0% starting
-       utilization and stands in the pending list (monitor_final_06)
+     - the die-area goals pass at the monitor (10,860.9 um2) and the slice;
+       the floorplan check failed at 61.0% starting utilization
+       (monitor_final_06 and monitor_final_07) and passes at 56.3%
+       (monitor_final_08, monitor_utilization_02)
    * - 21
      - When many paths die in one pass, a bank's sweep changes take every
        write slot for about a pass, and probe replies wait in the bank's

@@ -131,8 +131,12 @@ chains of at most 800.
 Scan ports are declared in the RTL of every level, with outputs tied low
 until the flow stitches the chains. Clock gates sit behind the wrapper
 ``alb_clock_gate`` whose test enable is ``scan_en``, so every gated register
-is clocked while shifting. Mode ``shift`` holds ``scan_en`` at 1 and mode
-``func`` at 0 by case analysis.
+is clocked while shifting. In the monitor, synthesis also puts every group
+of eight or more registers that share an enable behind a gate of the same
+cell, and the flow splits each such gate by place into groups of at most 64
+registers and ties its test enable to ``scan_en`` as well
+(runs/monitor_utilization_02.rst). Mode ``shift`` holds ``scan_en`` at 1 and
+mode ``func`` at 0 by case analysis.
 
 Lane
 ----
@@ -720,8 +724,10 @@ Changes after the freeze:
 The final layouts stay within these areas. The lane is 74.205 x 147.870 um
 (lane_final_06, and lane_final_07 of release 1.0), because its synthesis gave
 fewer cells at the same starting utilization. The monitor keeps 179.977 x
-60.346 um through a fixed die size, and starts at 61.0% utilization
-(monitor_final_06 and monitor_final_07). The slice is sized from the
+60.346 um through a fixed die size. With the sweep marks it started at 61.0%
+utilization (monitor_final_06 and monitor_final_07); since its registers
+with a shared enable sit behind clock gates instead of hold multiplexers it
+starts at 56.3% (monitor_final_08, runs/monitor_utilization_02.rst). The slice is sized from the
 partitions and is 327.360 x 220.590 um (slice_final_06 to slice_final_08).
 
 The lanes sit in a row at the north edge, all in orientation R0, at most

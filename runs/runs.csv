@@ -77,3 +77,8 @@ slice_trial_10,alb_slice,final (working-tree trial: last balance buffers sized; 
 slice_trial_11,alb_slice,final (working-tree trial of commit 6df7942: aim -2 ps and 15 ps more minimum delay on partition inputs in the flow; own clock check passes: slew 51.1 ps and skew +18.6 ps; flat setup +7.3 ps hold +1.5 ps; no sign-off run),30.2,0.0,8.6,0,0,55847,,,,
 slice_grt_08,alb_slice,global route (clean rebuild of 6df7942; partitions balanced within 1 ps of the -2 ps aim),3.0,0.0,20.0,0,,55837,,,,
 slice_final_08,alb_slice,final (clean rebuild of 6df7942; own clock check passes: slew 51.1 ps and skew +18.6 ps; flat setup +7.3 ps hold +1.5 ps),30.2,0.0,8.6,0,0,55847,31.1,9.9,1640.9,9.9
+monitor_trial_a,alb_monitor,global route (scratch trial of commit 69a4804: clock gates from synthesis; one gate for all 1024 sweep marks; 1182 hold buffers; stopped at routing),-0.5,-0.8,15.0,0,,6603,,,,
+monitor_trial_b,alb_monitor,final (scratch trial of commit 64d1f10: gates split by place; SRAM leaves of registers only; sign-off passes all but record; own clock check fails: slew 80.5 ps at SS),13.4,0.0,10.1,0,0,6599,15.2,10.1,3684.1,10.1
+monitor_place_08,alb_monitor,place (clean rebuild of 3ccd632; clock gates from synthesis; starting utilization 56.3%),0.5,0.0,-6.6,0,,6340,,,,
+monitor_grt_08,alb_monitor,global route (clean rebuild of 3ccd632; clock slew repair in the tree step),-1.5,-4.4,15.0,0,,6596,,,,
+monitor_final_08,alb_monitor,final (clean rebuild of 3ccd632; clock gates from synthesis; SIGNOFF PASS; own checks pass: starting utilization 56.3%; clock slew 48.7 ps; skew -8.3 ps),28.6,0.0,6.8,0,0,6605,28.6,6.8,3737.5,6.8

@@ -25,13 +25,16 @@ more minimum delay (runs/slice_clock_slew_01.rst).
 
 Every level ends in SIGNOFF PASS (lane and monitor 27 checks passed, slice
 28 with DRC and the levels check). Flat timing across the hierarchy passes
-in both modes at SS and FF (setup +7.3 ps at SS, hold +1.5 ps at FF). Every
-own check passes but one, so the design is not signed off by the project's
-own bar: the monitor's starting utilization is 61.0% against 56%, since it
-keeps its frozen outline with 990 more flops (signoff/pending,
-runs/monitor_utilization_01.rst). The slice's clock slew, which failed in
-release 1.0 (85.5 ps), is now 51.1 ps at SS, with the port-register skew at
-+18.6 ps.
+in both modes at SS and FF (setup +7.3 ps at SS, hold +1.5 ps at FF). At
+6df7942 every own check passed but one: the monitor's starting utilization
+was 61.0% against 56%, since it keeps its frozen outline with 990 more
+flops. Since commit 3ccd632 the monitor's synthesis puts registers that
+share an enable behind clock gates, and monitor_final_08, built in a clean
+checkout of it, starts at 56.3% and passes the sign-off command and every
+own check (runs/monitor_utilization_02.rst). The slice's figures in this
+README are still those of slice_final_08, built on monitor_final_07. The
+slice's clock slew, which failed in release 1.0 (85.5 ps), is now 51.1 ps at
+SS, with the port-register skew at +18.6 ps.
 
 ## Release 1.0
 
@@ -66,7 +69,7 @@ named. The lane and the monitor are those of release 1.0.
 | SLVT share | 25% of cells | lane 16.2%, monitor 11.0%, top 3.2% | check_floorplan |
 | Scan chains | 800 flops or less | lane 603 to 654, monitor 727 to 789, top 329 to 399 | check_floorplan, scan_shift |
 | Channels | 10 um or less | lanes 9.987 um apart, band 9.878 um | channel_check |
-| Starting utilization | 56% | lane 56.1%, monitor 61.0% (fails) | check_floorplan |
+| Starting utilization | 56% | lane 56.1%, monitor 56.3% | check_floorplan |
 | Hold buffers | none | lane 838, monitor 456, top 2,130 | flow summaries (runs/*_final_summary.txt) |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
@@ -98,8 +101,11 @@ reason in the specification's list of changes after the freeze:
   runs/regbus_reset_01.rst).
 
 The sweep marks add 990 flops to the monitor, which keeps its frozen outline
-and starts at 61.0% instead of 56% (review finding 20,
-runs/monitor_final_06.rst and runs/monitor_final_07.rst).
+and started at 61.0% instead of 56% (review finding 20,
+runs/monitor_final_06.rst and runs/monitor_final_07.rst). Since its synthesis
+puts every group of registers that share an enable behind a clock gate
+instead of a hold multiplexer, it starts at 56.3%, with the RTL unchanged
+(runs/monitor_utilization_02.rst).
 
 The port budgets of both partitions are in doc/budgets.rst. The lane was
 rebudgeted once from flat timing (band outputs 350 to 415 ps) and rebuilt
@@ -157,11 +163,10 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 
 ## What is open
 
-- signoff/pending: the monitor's starting utilization (61.0% against 56%).
-  The sweep marks' 990 flops came after the freeze, and the monitor keeps
-  the outline that the locked die-area goal and the slice rest on. The
-  synthesis settings bring it to 59.7% at best; the rest needs the monitor's
-  logic to shrink by about 430 um2 (runs/monitor_utilization_01.rst).
+- The monitor's clock gates from synthesis doubled its hold buffers (456 to
+  949), since the registers behind a gate hang two buffer levels under it
+  and paths between gated groups and free registers see more skew
+  (runs/monitor_utilization_02.rst).
 - Flat timing passes with little to spare: hold +1.5 ps at FF on the scan
   inputs into the lanes' chains, which the flow's 15 ps input margin does not
   cover, and setup +7.3 ps at SS on a scan input into the monitor in the
