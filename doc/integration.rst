@@ -9,9 +9,9 @@ notes give what the chip team needs to place, supply, clock, configure and
 test it. Ports and registers are described in the Kaposvar-ALB interface, and
 the function in the Kaposvar-ALB slice specification.
 
-Layout figures come from the final layouts lane_final_07, monitor_final_07
-(those of release 1.0) and slice_final_08, built by one ``make signoff`` in a
-clean checkout of commit 6df7942 (runs/signoff_clean_03.rst). We read the outlines, pins, clock
+Layout figures come from the final layouts lane_final_07 (that of release
+1.0), monitor_final_08 and slice_final_09, built by one ``make signoff`` in a
+clean checkout of commit 3ccd632 (runs/signoff_clean_04.rst). We read the outlines, pins, clock
 insertion delays and scan chains from each level's final database, netlist
 and parasitics with OpenROAD and OpenSTA sessions that only read them. Power
 and IR figures are those of each level's sign-off.
@@ -36,18 +36,20 @@ Outline
      - 179.977 x 60.346
      - 10,860.9
      - 10,861 at most
-     - monitor_final_07
+     - monitor_final_08
    * - ``alb_slice``
      - 327.360 x 220.590
      - 72,212.3
      - 72,511 at most
-     - slice_final_08
+     - slice_final_09
 
 The die sizes are those of each level's final database. The lane is
 smaller than in lane_final_05 (74.443 x 148.346 um), because its synthesis
 gave fewer cells at the same starting utilization. The monitor keeps its
-outline through a fixed die size in its configuration, so it starts at
-61.0% utilization against the planned 56% (monitor_final_07). The slice's
+outline through a fixed die size in its configuration. With the sweep
+marks it started at 61.0% utilization against the planned 56%
+(monitor_final_07); since its synthesis puts registers that share an enable
+behind clock gates, it starts at 56.3% (monitor_final_08). The slice's
 die follows from the partitions' sizes. Its core is four lane widths and
 three 10 um channels wide, and as many whole rows tall as the lane, the
 band, the monitor and the two strips of port buffers need, so it is smaller
@@ -211,7 +213,7 @@ the figure from which the port budgets count. SRAM clock pins and clock gates
 are not counted. Each cell gives the mean, with the earliest and latest flop
 in parentheses.
 
-.. list-table:: From the slice's clock pin (slice_final_08)
+.. list-table:: From the slice's clock pin (slice_final_09)
    :header-rows: 1
 
    * - Flops
@@ -221,52 +223,52 @@ in parentheses.
      - FF, 0.77 V, 0 C (ps)
    * - Slice, every flop
      - 21,061
-     - 527.3 (509.0 to 556.1)
-     - 399.5 (384.5 to 423.7)
-     - 326.1 (312.3 to 346.8)
+     - 524.6 (504.0 to 546.4)
+     - 398.0 (383.5 to 413.4)
+     - 325.5 (310.2 to 338.1)
    * - Slice, the top's own flops
      - 1,422
-     - 525.4 (509.0 to 556.1)
-     - 398.8 (388.7 to 423.7)
-     - 325.9 (315.0 to 346.8)
+     - 523.1 (506.1 to 539.9)
+     - 397.6 (386.8 to 411.2)
+     - 325.2 (314.7 to 337.3)
    * - Slice, flops of ``u_lane0``
      - 3,757
-     - 533.1 (521.5 to 550.5)
-     - 404.5 (392.7 to 415.7)
-     - 330.9 (319.3 to 339.4)
+     - 528.9 (517.3 to 546.4)
+     - 402.2 (390.4 to 413.4)
+     - 329.6 (318.0 to 338.1)
    * - Slice, flops of ``u_lane1``
      - 3,757
-     - 532.6 (521.0 to 550.1)
-     - 404.0 (392.2 to 415.2)
-     - 330.4 (318.8 to 338.9)
+     - 527.5 (515.9 to 545.0)
+     - 400.9 (389.1 to 412.1)
+     - 328.4 (316.7 to 336.8)
    * - Slice, flops of ``u_lane2``
      - 3,757
-     - 524.6 (513.0 to 542.1)
-     - 398.2 (386.4 to 409.4)
-     - 325.7 (314.1 to 334.2)
+     - 525.8 (514.2 to 543.2)
+     - 398.7 (387.0 to 410.0)
+     - 326.2 (314.6 to 334.7)
    * - Slice, flops of ``u_lane3``
      - 3,757
-     - 522.6 (511.0 to 540.0)
-     - 396.3 (384.5 to 407.5)
-     - 324.0 (312.3 to 332.4)
+     - 524.7 (513.1 to 542.2)
+     - 397.7 (386.0 to 408.9)
+     - 325.3 (313.6 to 333.7)
    * - Slice, flops of ``u_monitor``
      - 4,611
-     - 524.8 (516.6 to 537.2)
-     - 395.6 (389.0 to 406.7)
-     - 320.7 (315.0 to 331.3)
+     - 518.3 (504.0 to 541.7)
+     - 392.1 (383.5 to 408.4)
+     - 319.6 (310.2 to 331.9)
 
 We measured these with ``scripts/clock_insertion.tcl`` in OpenSTA, one
 corner a session, on the final netlists and parasitics of every level, each
 partition's read once for each of its instances, as
 ``scripts/clock_tree_check.tcl`` loads them, and took each flop's arrival as
 the sign-off command's SDC helper takes it. At SS the lanes' flops are
-clocked from 2.8 ps before to 7.7 ps after the top's mean and the monitor's
-0.6 ps before it; the top's own flops spread over 47 ps. With the 5% OCV
-derate the mean late arrival over every flop is 562.9 ps at SS, 425.9 ps at
-TT and 347.2 ps at FF, which is what the project's own clock check takes.
+clocked from 1.6 to 5.8 ps after the top's mean and the monitor's 4.8 ps
+before it; the top's own flops spread over 34 ps. With the 5% OCV
+derate the mean late arrival over every flop is 560.3 ps at SS, 424.5 ps at
+TT and 346.8 ps at FF, which is what the project's own clock check takes.
 
 The port budgets count from the clock at a register of the top near the mean
-of the top's own flops, which is 525.4 ps after the ``clk`` pin at SS. The
+of the top's own flops, which is 523.1 ps after the ``clk`` pin at SS. The
 chip's tree should therefore reach a slice's ``clk`` pin that much ahead of
 the chip registers that face that slice, so that both sides are clocked
 together. The hand-off Liberty models carry the slice's own tree as
@@ -291,11 +293,11 @@ the partition.
      - 273.8 (262.2 to 291.3)
      - 203.8 (192.0 to 215.0)
      - 163.6 (152.0 to 172.1)
-   * - ``alb_monitor`` (monitor_final_07)
+   * - ``alb_monitor`` (monitor_final_08)
      - 4,611
-     - 265.5 (257.3 to 278.0)
-     - 198.2 (191.6 to 209.3)
-     - 159.3 (153.6 to 169.9)
+     - 288.7 (274.3 to 312.0)
+     - 216.5 (208.0 to 232.8)
+     - 175.3 (166.0 to 187.6)
 
 Port budgets
 ------------
@@ -380,19 +382,19 @@ testbench's workload run at TT.
      - 37.6
      - lane_final_07
    * - ``alb_monitor``
-     - 0.26%
-     - 32.1
-     - monitor_final_07
+     - 0.29%
+     - 25.5
+     - monitor_final_08
    * - ``alb_slice``
-     - 1.33% on ``VDD``, over the monitor (0.99% on ``VSS``)
-     - 186.7
-     - slice_final_08
+     - 1.08% on ``VDD``, over the monitor (0.81% on ``VSS``)
+     - 179.9
+     - slice_final_09
 
 The slice's IR figure rests on the bump array that the specification
 assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
 ``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
 pads, and the origin is half a pitch (25 um) in from the die's lower-left
-corner. On the die of slice_final_08 that gives 35 pads that overlap the
+corner. On the die of slice_final_09 that gives 35 pads that overlap the
 slice, seven columns by five rows, 18 for ``VDD`` and 17 for ``VSS``. The
 fifth row is centred 4.41 um beyond the north edge. Each pad feeds the M9
 straps of its own net at points 2 um apart, wherever a strap's full width
@@ -500,11 +502,11 @@ after the clock tree, so their lengths differ from chain to chain.
    * - 24 to 29
      - monitor
      - west
-     - 787, 766, 757, 789, 727, 785 (monitor_final_07)
+     - 775, 734, 793, 773, 797, 739 (monitor_final_08)
    * - 30 to 33
      - top
      - west
-     - 399, 333, 361, 329 (slice_final_08)
+     - 393, 309, 384, 336 (slice_final_09)
    * - ``scan_en``
      - every chain
      - west
@@ -586,7 +588,7 @@ pins, and one SPEF serves every timing corner, because the kit's extraction
 rules hold one corner.
 
 ``make handoff`` built and read back every view of the layouts above in the
-clean checkout of commit 6df7942 (runs/handoff_04.rst), and those of
+clean checkout of commit 3ccd632 (runs/handoff_05.rst), and those of
 release 1.0 in its own clean checkout (runs/handoff_03.rst).
 
 Estimates and open items

@@ -82,3 +82,6 @@ monitor_trial_b,alb_monitor,final (scratch trial of commit 64d1f10: gates split 
 monitor_place_08,alb_monitor,place (clean rebuild of 3ccd632; clock gates from synthesis; starting utilization 56.3%),0.5,0.0,-6.6,0,,6340,,,,
 monitor_grt_08,alb_monitor,global route (clean rebuild of 3ccd632; clock slew repair in the tree step),-1.5,-4.4,15.0,0,,6596,,,,
 monitor_final_08,alb_monitor,final (clean rebuild of 3ccd632; clock gates from synthesis; SIGNOFF PASS; own checks pass: starting utilization 56.3%; clock slew 48.7 ps; skew -8.3 ps),28.6,0.0,6.8,0,0,6605,28.6,6.8,3737.5,6.8
+slice_place_10,alb_slice,place (clean rebuild of 3ccd632; monitor_final_08 views),26.1,0.0,-47.3,0,,55602,,,,
+slice_grt_09,alb_slice,global route (clean rebuild of 3ccd632; monitor_final_08 views; partitions within 2 ps of the -2 ps aim),3.2,0.0,20.0,0,,55828,,,,
+slice_final_09,alb_slice,final (clean rebuild of 3ccd632; SIGNOFF PASS; own clock check passes: slew 51.7 ps and skew +15.2 ps; flat setup +12.6 ps hold +2.0 ps),25.9,0.0,11.5,0,0,55838,24.2,13.2,1291.5,13.2

@@ -17,30 +17,30 @@ alb_lane,wire_length_um,168357
 alb_monitor,bench_dead_path_us,7.277
 alb_monitor,bench_decision_rate_gps,4.7638
 alb_monitor,bench_latency_cycles,7
-alb_monitor,cell_area_um2,4189.3
+alb_monitor,cell_area_um2,3796.33
 alb_monitor,core_area_um2,10704.1
 alb_monitor,die_area_um2,10860.9
 alb_monitor,excepted_endpoints,0
 alb_monitor,exceptions,1
-alb_monitor,hold_slack_ns,0.006428
+alb_monitor,hold_slack_ns,0.006845
 alb_monitor,period_ns,0.833
-alb_monitor,power_mw,32.1007
-alb_monitor,setup_slack_ns,0.025605
-alb_monitor,synth_cells,29431
-alb_monitor,timed_endpoints,23883
-alb_monitor,wire_length_um,147561
+alb_monitor,power_mw,25.4737
+alb_monitor,setup_slack_ns,0.028551
+alb_monitor,synth_cells,24803
+alb_monitor,timed_endpoints,24069
+alb_monitor,wire_length_um,138613
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7
-alb_slice,cell_area_um2,1095.58
+alb_slice,cell_area_um2,1086.18
 alb_slice,core_area_um2,71914.1
 alb_slice,die_area_um2,72212.3
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,1
-alb_slice,hold_slack_ns,0.009945
+alb_slice,hold_slack_ns,0.013172
 alb_slice,period_ns,0.833
-alb_slice,power_mw,186.695
-alb_slice,setup_slack_ns,0.031118
+alb_slice,power_mw,179.919
+alb_slice,setup_slack_ns,0.024223
 alb_slice,synth_cells,4675
 alb_slice,timed_endpoints,9012
-alb_slice,wire_length_um,73606.8
+alb_slice,wire_length_um,73231.1

@@ -10,31 +10,27 @@ the configuration packets, the register bus and the metric broadcast. The
 specification is doc/spec.rst and the ports and registers are in
 doc/interface.rst.
 
-![Slice after routing (slice_final_08)](runs/slice_final.png)
+![Slice after routing (slice_final_09)](runs/slice_final.png)
 
 ## Current state
 
-Commit 6df7942 was rebuilt from a clean checkout, with an empty build folder
-and an empty HOME, by one `make signoff` (runs/signoff_clean_03.rst). The
-lane and the monitor came out byte for byte those of release 1.0
-(lane_final_07 and monitor_final_07), and the slice is new (slice_final_08):
-its tree step no longer adds a level for a single slow load, sizes the last
-delay buffers of its balance so that every partition lands within about
-1 ps of the aim, and times the inputs that feed partition pins with 15 ps
-more minimum delay (runs/slice_clock_slew_01.rst).
+Commit 3ccd632 was rebuilt in a clean checkout, with an empty build folder
+and an empty HOME, and one `make signoff` signed every level off
+(runs/signoff_clean_04.rst; the clone followed the monitor's changes, and
+each stage ran at the commit that last changed its inputs). The lane came
+out with the figures of lane_final_07 (release 1.0). The monitor
+(monitor_final_08) and the slice (slice_final_09) are new: the monitor's
+synthesis now puts every group of registers that share an enable behind an
+integrated clock gate instead of a hold multiplexer, which takes its
+starting utilization from 61.0% to 56.3% with the RTL unchanged
+(runs/monitor_utilization_02.rst).
 
 Every level ends in SIGNOFF PASS (lane and monitor 27 checks passed, slice
-28 with DRC and the levels check). Flat timing across the hierarchy passes
-in both modes at SS and FF (setup +7.3 ps at SS, hold +1.5 ps at FF). At
-6df7942 every own check passed but one: the monitor's starting utilization
-was 61.0% against 56%, since it keeps its frozen outline with 990 more
-flops. Since commit 3ccd632 the monitor's synthesis puts registers that
-share an enable behind clock gates, and monitor_final_08, built in a clean
-checkout of it, starts at 56.3% and passes the sign-off command and every
-own check (runs/monitor_utilization_02.rst). The slice's figures in this
-README are still those of slice_final_08, built on monitor_final_07. The
-slice's clock slew, which failed in release 1.0 (85.5 ps), is now 51.1 ps at
-SS, with the port-register skew at +18.6 ps.
+28 with DRC and the levels check), and every own check passes at every
+level: floorplan (the monitor's starting utilization included), channels,
+clock tree and scan shift. Flat timing across the hierarchy passes in both
+modes at SS and FF (setup +12.6 ps at SS, hold +2.0 ps at FF).
+signoff/pending is empty.
 
 ## Release 1.0
 
@@ -47,9 +43,9 @@ in it: the monitor's starting utilization and the slice's clock slew.
 
 ## Targets and results
 
-Figures come from the clean rebuild of commit 6df7942
-(runs/signoff_clean_03.rst; runs/signoff.csv, recorded by it) unless a run is
-named. The lane and the monitor are those of release 1.0.
+Figures come from the clean rebuild of commit 3ccd632
+(runs/signoff_clean_04.rst; runs/signoff.csv, recorded by it) unless a run is
+named. The lane is that of release 1.0.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -58,19 +54,19 @@ named. The lane and the monitor are those of release 1.0.
 | Dead path after the probe timeout | 8.0 us or less | 7.277 us (worst case 7.93 us by derivation) | bench, dead_line; review finding 17 |
 | Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 90%; slice 96.7%, 100% | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | every level passes | signoff coverage |
-| Setup at SS, 833 ps | 0 ps | lane +27.6 ps, monitor +25.6 ps, slice +31.1 ps; flat +7.3 ps | signoff slack; scripts/flat_timing.tcl |
-| Hold at FF | 0 ps | lane +10.0 ps, monitor +6.4 ps, slice +9.9 ps; flat +1.5 ps | signoff slack; scripts/flat_timing.tcl |
-| Slew | 320 ps (Liberty) | worst 271.3 ps (lane), 294.6 ps (monitor), 308.0 ps (slice) at SS | signoff electrical |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.25%, monitor 0.26%, slice 1.33% | signoff ir |
-| Power (SRAMs at 4 and 5 mW) | none | lane 37.6 mW, monitor 32.1 mW, slice 186.7 mW | signoff power |
+| Setup at SS, 833 ps | 0 ps | lane +27.6 ps, monitor +28.6 ps, slice +24.2 ps; flat +12.6 ps | signoff slack; scripts/flat_timing.tcl |
+| Hold at FF | 0 ps | lane +10.0 ps, monitor +6.8 ps, slice +13.2 ps; flat +2.0 ps | signoff slack; scripts/flat_timing.tcl |
+| Slew | 320 ps (Liberty) | worst 271.3 ps (lane), 248.2 ps (monitor), 308.9 ps (slice) at SS | signoff electrical; flow's final report |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.25%, monitor 0.29%, slice 1.08% | signoff ir |
+| Power (SRAMs at 4 and 5 mW) | none | lane 37.6 mW, monitor 25.5 mW, slice 179.9 mW | signoff power |
 | Die area | lane 11,044, monitor 10,861, slice 72,511 um2 | 10,972.7, 10,860.9, 72,212.3 um2 | signoff goals |
-| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 48.5 ps, slice 51.1 ps (SS) | scripts/clock_tree_check.tcl |
-| Port-register skew | 30 ps (own check) | lane +19.4 ps, monitor +13.3 ps, slice +18.6 ps (SS) | scripts/clock_tree_check.tcl |
-| SLVT share | 25% of cells | lane 16.2%, monitor 11.0%, top 3.2% | check_floorplan |
-| Scan chains | 800 flops or less | lane 603 to 654, monitor 727 to 789, top 329 to 399 | check_floorplan, scan_shift |
+| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 48.7 ps, slice 51.7 ps (SS) | scripts/clock_tree_check.tcl |
+| Port-register skew | 30 ps (own check) | lane +19.4 ps, monitor -8.3 ps, slice +15.2 ps (SS) | scripts/clock_tree_check.tcl |
+| SLVT share | 25% of cells | lane 16.2%, monitor 12.3%, top 3.4% | check_floorplan |
+| Scan chains | 800 flops or less | lane 603 to 654, monitor 734 to 797, top 309 to 393 | check_floorplan, scan_shift |
 | Channels | 10 um or less | lanes 9.987 um apart, band 9.878 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 56.3% | check_floorplan |
-| Hold buffers | none | lane 838, monitor 456, top 2,130 | flow summaries (runs/*_final_summary.txt) |
+| Hold buffers | none | lane 838, monitor 949, top 2,066 | flow summaries (runs/*_final_summary.txt) |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
@@ -153,6 +149,18 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 - Release 1.0: one `make signoff` and one `make handoff` in a clean
   checkout, and `signoff run --release` on every level
   (runs/signoff_clean_02.rst).
+- The monitor's starting utilization: its synthesis puts every group of
+  eight or more registers that share an enable behind an integrated clock
+  gate (Yosys's clockgate pass, in the flow's canonicalize hook), the gates
+  are split by place into groups of at most 64 registers, their test enable
+  goes on `scan_en`, and the monitor's tree step repairs clock slew as the
+  slice's does. The netlist fell from 6,527 to 6,022 um2 (61.0% to 56.3%)
+  with the RTL unchanged, equiv and rtl prove the gates as enables, and the
+  monitor's power fell from 32.1 to 25.5 mW (runs/monitor_utilization_02.rst;
+  trials A and B and the two causes of their clock skew are recorded there).
+- `make signoff` builds both partitions side by side and then the slice
+  while the partitions are signed off; a flow that needs a level's build
+  folder while another holds it waits instead of failing.
 - The slice's clock slew: the tree step's slew repair reads each driver's
   slew around its repair (commit c74ba26), moves a single slow load of the
   tree builder towards its driver instead of adding a level, and the balance
@@ -167,11 +175,11 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   949), since the registers behind a gate hang two buffer levels under it
   and paths between gated groups and free registers see more skew
   (runs/monitor_utilization_02.rst).
-- Flat timing passes with little to spare: hold +1.5 ps at FF on the scan
-  inputs into the lanes' chains, which the flow's 15 ps input margin does not
-  cover, and setup +7.3 ps at SS on a scan input into the monitor in the
-  functional mode (runs/slice_clock_slew_01.rst, trial 11).
-- The top takes 2,130 hold buffers, 464 more than slice_final_07, most of
+- Flat timing passes with little to spare: hold +2.0 ps at FF on a path
+  through u_lane0 (+1.5 ps in slice_final_08, on the scan inputs into the
+  lanes' chains, which the flow's 15 ps input margin does not cover), and
+  setup +12.6 ps at SS through u_monitor (runs/signoff_clean_04.rst).
+- The top takes 2,066 hold buffers, 400 more than slice_final_07, most of
   them for that input margin. The top's scan paths still take many of them:
   their natural hold slack is about 20 to 22 ps, right at the slice's 20 ps
   repair margin (runs/hold_classes_01.rst).
@@ -189,9 +197,10 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   to each other (runs/scrub_tie_02.rst).
 - The slice's IR figure depends on an assumed bump array (50 um pitch,
   16 um pads, origin half a pitch from the die corner).
-- `signoff run --release` ran on slice_final_08 only (SIGNOFF PASS, 29
-  checks); the lane and the monitor passed it in release 1.0 on the same
-  layouts, before the bench's new checks.
+- `signoff run --release` ran on lane_final_07 in the clean checkout of
+  3ccd632 (SIGNOFF PASS, 28 checks, with the bench's newer checks); on the
+  new monitor and slice layouts it had not been run when this README was
+  written (runs/signoff_clean_04.rst says what ran).
 
 ## Layout
 
@@ -207,10 +216,11 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   -final, -views, -signoff, -check; -final includes the VT swap on the
   extracted database). `make signoff` builds every level from
   its RTL to GDS and runs the sign-off command, the project's own checks and
-  flat timing on each (about 2 h 30 min once the partitions are built, and
-  about 3 h 40 min from a clean checkout when `make -j2 lane-views
-  monitor-views` builds the two partitions side by side first, as in
-  runs/signoff_clean_02.rst and runs/signoff_clean_03.rst).
+  flat timing on each. It builds both partitions side by side, then the
+  slice while the partitions are signed off (about 3 h 30 min in
+  runs/signoff_clean_04.rst, where the lane was already built and the
+  monitor was rebuilt from its tree step; the slice's mutants take 40 of
+  its sign-off's 47 minutes).
 - signoff/, designs/: the sign-off configurations, their locked limits and
   the design descriptions.
 - scripts/: the project's own checks (floorplan and scan targets, scan shift,
