@@ -146,8 +146,9 @@ The slice's sign-off took 47 minutes, 40 of them in mutants.
 Release runs
 ------------
 
-``signoff run --release`` on the lane (lane_final_07) in the clone gave
-SIGNOFF PASS with 28 checks, record included. A first try of it failed
+``signoff run --release`` in the clone gave SIGNOFF PASS with 28 checks,
+record included, on the lane (lane_final_07) and on the monitor
+(monitor_final_08, 10:44 to 10:53). A first try of it failed
 every timing check because the SRAM views for sign-off
 (``make macro-views``) did not yet exist in the clone; it was run again once
 they did. ``make handoff`` then ran on these layouts (runs/handoff_05.rst).

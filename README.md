@@ -197,10 +197,9 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   to each other (runs/scrub_tie_02.rst).
 - The slice's IR figure depends on an assumed bump array (50 um pitch,
   16 um pads, origin half a pitch from the die corner).
-- `signoff run --release` ran on lane_final_07 in the clean checkout of
-  3ccd632 (SIGNOFF PASS, 28 checks, with the bench's newer checks); on the
-  new monitor and slice layouts it had not been run when this README was
-  written (runs/signoff_clean_04.rst says what ran).
+- `signoff run --release` ran on lane_final_07 and monitor_final_08 in the
+  clean checkout of 3ccd632 (SIGNOFF PASS, 28 checks each, with the bench's
+  newer checks); its run on slice_final_09 is in runs/signoff_clean_04.rst.
 
 ## Layout
 
