@@ -148,7 +148,8 @@ Release runs
 
 ``signoff run --release`` in the clone gave SIGNOFF PASS with 28 checks,
 record included, on the lane (lane_final_07) and on the monitor
-(monitor_final_08, 10:44 to 10:53). A first try of it failed
+(monitor_final_08, 10:44 to 10:53), and SIGNOFF PASS with 29 checks, DRC,
+levels and record included, on the slice (slice_final_09, 10:44 to 11:30). A first try of it failed
 every timing check because the SRAM views for sign-off
 (``make macro-views``) did not yet exist in the clone; it was run again once
 they did. ``make handoff`` then ran on these layouts (runs/handoff_05.rst).

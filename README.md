@@ -158,6 +158,10 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   with the RTL unchanged, equiv and rtl prove the gates as enables, and the
   monitor's power fell from 32.1 to 25.5 mW (runs/monitor_utilization_02.rst;
   trials A and B and the two causes of their clock skew are recorded there).
+- `signoff run --release` passes on every level in the clean checkout of
+  3ccd632: lane_final_07 and monitor_final_08 with 28 checks each,
+  slice_final_09 with 29 (DRC, levels and record included), with the
+  bench's newer checks (runs/signoff_clean_04.rst).
 - `make signoff` builds both partitions side by side and then the slice
   while the partitions are signed off; a flow that needs a level's build
   folder while another holds it waits instead of failing.
@@ -197,10 +201,6 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   to each other (runs/scrub_tie_02.rst).
 - The slice's IR figure depends on an assumed bump array (50 um pitch,
   16 um pads, origin half a pitch from the die corner).
-- `signoff run --release` ran on lane_final_07 and monitor_final_08 in the
-  clean checkout of 3ccd632 (SIGNOFF PASS, 28 checks each, with the bench's
-  newer checks); its run on slice_final_09 is in runs/signoff_clean_04.rst.
-
 ## Layout
 
 - rtl/: the design, one module per file. model/: the reference model and the
