@@ -87,20 +87,39 @@ if {$mode eq "shift"} {
   set scan_budget 4000
 }
 
+# Minimum input delays, in every mode, were 0 ps up to monitor_final_09.
+# scripts/min_input_budget.tcl read, at FF in functional mode on
+# slice_final_11, how early flat timing brings each input against the
+# monitor's mean arrival (doc/budgets.rst). prb_req_ready came at -15.1 ps and
+# carried the worst flat hold path (+3.0 ps): the top cannot pad it before the
+# pin, since the same pin starts a slow path to the prb_req_* registers. It
+# takes -20 ps, so that the monitor pads its short path behind the pin. The
+# other south inputs read -2.2 ps or later once the top's own hold buffers
+# are counted, and keep 0 ps: at -20 ps for all of them the tree step took 489
+# hold buffers against 409. The band inputs come from top registers and came
+# at +23.6 ps or later (cfg_req_valid): they take +20 ps. The scan inputs came
+# at +16.3 ps, but the top's chains are stitched again in every build, so they
+# keep 0 ps.
+set ready_min -20
+set south_min 0
+set band_min 20
+set scan_min 0
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay {*}$outside -max $south_budget $probe_inputs
-set_input_delay {*}$outside -min 0 $probe_inputs
+set_input_delay {*}$outside -min $south_min $probe_inputs
+set_input_delay {*}$outside -min $ready_min [get_ports prb_req_ready]
 set_output_delay {*}$outside -max $south_budget $probe_outputs
 set_output_delay {*}$outside -min 0 $probe_outputs
 
 set_input_delay {*}$outside -max $band_budget $band_inputs
-set_input_delay {*}$outside -min 0 $band_inputs
+set_input_delay {*}$outside -min $band_min $band_inputs
 set_output_delay {*}$outside -max $band_budget $band_outputs
 set_output_delay {*}$outside -min 0 $band_outputs
 
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $scan_min $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -9,6 +9,8 @@ driver on inputs and the stated load on outputs. In shift mode every port
 gets 4 ns of the 10 ns period.
 
 These were set at RTL freeze, and two groups have changed since, each once.
+The monitor's minimum input delays, 0 ps at RTL freeze, were set from flat
+timing once (Monitor minimum input budgets, below).
 The monitor's scan pins were raised after slice_final_03 missed a scan output
 (Derivation), and the monitor was rebuilt with them in monitor_final_04. The
 lane was rebudgeted once from the worst context at each port across its four
@@ -194,3 +196,109 @@ stages (rtl/alb_top_regbus.v), as the specification gives.
 The new band-output budget is in constraints/alb_lane.sdc and in the lane's
 sign-off configuration, and the lane was rebuilt with it (lane_final_03).
 The lane constraints are frozen from then on.
+
+Monitor minimum input budgets
+-----------------------------
+
+Every minimum input delay was 0 ps from the monitor's mean clock arrival up to
+monitor_final_09. ``scripts/min_input_budget.tcl`` reads, at FF in functional
+mode, the worst hold path through each input pin of ``u_monitor`` in flat
+timing and the slack of the same path with the monitor alone under its own
+constraints. A hold slack moves one for one with the minimum input delay, so
+the external minimum delay is the budget plus the flat slack minus the slack
+alone. On slice_final_11 with monitor_final_09, worst pin of each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Flat slack (ps)
+     - Alone (ps)
+     - External (ps)
+     - Worst pin
+   * - ``prb_req_ready``
+     - 1
+     - 3.0
+     - 18.1
+     - -15.1
+     - to ``issue_valid``
+   * - ``qd_depth``
+     - 16
+     - 12.9
+     - 26.4
+     - -13.5
+     - ``qd_depth[4]``
+   * - ``prb_rsp_dest``, ``prb_rsp_path``, ``prb_rsp_stamp``, ``prb_rsp_valid``, ``qd_path``, ``qd_valid``
+     - 30
+     - 13.9 to 19.1
+     - 16.1 to 21.0
+     - -2.2 to -1.9
+     - ``prb_rsp_dest[5]``
+   * - ``scan_in``
+     - 6
+     - 29.5
+     - 13.2
+     - +16.3
+     - ``scan_in[4]``
+   * - ``cfg_req_valid``
+     - 1
+     - 44.5
+     - 20.9
+     - +23.6
+     -
+   * - ``rst_n``
+     - 1
+     - 43.7
+     - 13.3
+     - +30.4
+     -
+   * - ``mtr_ready``
+     - 1
+     - 71.2
+     - 28.5
+     - +42.7
+     -
+   * - ``cfg_req_data``
+     - 8
+     - 62.0
+     - 19.1
+     - +42.9
+     - ``cfg_req_data[6]``
+
+The south inputs meet the slice's pins, whose minimum budget is 0 ps from the
+slice's own reference, through one top buffer, so flat timing brings them
+about 15 ps before the monitor's mean arrival. Most of them read about -2 ps
+only because the top pads them before the pin. ``prb_req_ready`` it cannot
+pad, since the same pin starts a slow path to the ``prb_req_*`` registers,
+and its path to ``issue_valid`` was the worst flat hold path. The band inputs
+come from top registers and arrive 23.6 ps after the mean or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Old minimum (ps)
+     - New minimum (ps)
+     - Reason
+   * - ``prb_req_ready``
+     - 0
+     - -20
+     - -15.1 ps measured, rounded down to 5 ps with room; the monitor then
+       pads the short path behind its pin
+   * - other ``prb_*``, ``qd_*`` inputs (south)
+     - 0
+     - 0
+     - -2.2 ps or later with the top's own hold buffers; at -20 ps for all
+       south inputs the monitor's tree step took 489 hold buffers against 409
+   * - ``mtr_ready``, ``cfg_req_*``, ``rst_n``, ``scan_en`` (band)
+     - 0
+     - +20
+     - the earliest, +23.6 ps, rounded down to 5 ps
+   * - ``scan_in*``
+     - 0
+     - 0
+     - +16.3 ps measured, but the top's chains are stitched again in every
+       build, so the old figure stays
+
+The maximum budgets and the output budgets are unchanged.

@@ -96,7 +96,7 @@ main() {
       fi
       # A partition's slew repair, hashed only where a level sets it
       if grep -q '^export CLOCK_SLEW_TARGET' "$config"; then
-        variables="$variables CLOCK_SLEW_TARGET CLOCK_LOAD_MOVE"
+        variables="$variables CLOCK_SLEW_TARGET CLOCK_LOAD_MOVE CLOCK_UPSIZE_CAP"
         files="$files $flow_dir/lib/clock_slew_repair.tcl $flow_dir/lib/cts_done.tcl"
       fi
       # The clock gates' move onto the registers' tree, hashed only where a

@@ -64,6 +64,11 @@ export SRAM_CLOCK_LEVELS_UP = 1
 export POST_CTS_TCL = $(FLOW_LIB)/cts_done_slew.tcl
 export CLOCK_SLEW_TARGET = 40
 export CLOCK_LOAD_MOVE = 0.5
+# As in the slice (flow/alb_slice/config.mk), the tree builder's buffers go
+# no stronger than BUFx12 in that repair: a net still over the target is split
+# instead. In monitor_final_09 the repair left 17 BUFx24 and 5 BUFx16f, which
+# drew 0.50 mW at TT in sign-off's power.
+export CLOCK_UPSIZE_CAP = BUFx12_ASAP7_75t_L
 
 # GATES ON THE REGISTERS' TREE
 # The tree builder gives the clock gates a tree of their own, which parts

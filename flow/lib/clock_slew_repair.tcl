@@ -20,6 +20,14 @@
 # (A copy placed at its half's centre lengthened the net above, and the
 # repairs climbed the tree up to the trunk.) In the slice the balance then
 # works on the repaired tree.
+#
+# A caller may set clock_upsize_cap to a master: a buffer of the tree builder
+# (clkbuf_*) of that master with two loads or more is then split instead of
+# made stronger. The monitor sets BUFx12 (flow/alb_monitor/config.mk): in
+# monitor_final_09 the ladder left 17 BUFx24 and 5 BUFx16f, which drew
+# 0.50 mW at TT in sign-off's power. The slice does not: at its tree step on
+# slice_final_11's placement the cap saved 0.19 mW of clock in the placement
+# estimate, but took 863 hold buffers against 687 (runs/power_recovery_01.rst).
 set clock_upsizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -157,7 +165,11 @@ for {set step 0} {$step < 120} {incr step} {
   # at once, with 84.8 ps behind clkbuf_leaf_1_clk_top_out); with them the
   # swap took that net to 72.9 ps (runs/slice_clock_slew_01.rst).
   set before [get_property [get_pins [$inst getName]/Y] slew_max]
-  if {[dict exists $clock_upsizes $master] && [dict get $clock_upsizes $master] ne $master} {
+  # A capped buffer of the tree builder with two loads or more is split at
+  # once (below).
+  set capped [expr {[info exists clock_upsize_cap] && $master eq $clock_upsize_cap &&
+                    [string match clkbuf_* [$inst getName]] && [llength $loads] >= 2}]
+  if {!$capped && [dict exists $clock_upsizes $master] && [dict get $clock_upsizes $master] ne $master} {
     set stronger [dict get $clock_upsizes $master]
     replace_cell [$inst getName] $stronger
     set action [format "%s to %s" $master $stronger]

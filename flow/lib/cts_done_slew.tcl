@@ -13,6 +13,9 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 set clock_slew_target $::env(CLOCK_SLEW_TARGET)
 set clock_load_move $::env(CLOCK_LOAD_MOVE)
+if {[info exists ::env(CLOCK_UPSIZE_CAP)] && $::env(CLOCK_UPSIZE_CAP) ne ""} {
+  set clock_upsize_cap $::env(CLOCK_UPSIZE_CAP)
+}
 source $::env(FLOW_LIB)/clock_slew_repair.tcl
 
 # Where CLOCK_GATE_REHANG is 1, the clock gates move from the tree builder's

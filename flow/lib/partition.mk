@@ -11,6 +11,16 @@ export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 # the register tree afterwards. Timing repair waits for the committed SDC,
 # which the hook reads again once the tree exists.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree builder's own arguments as the stock flow gives them, without its
+# dummy loads. In sign-off's power of lane_final_07 its 366 dummy loads
+# (clkload*) drew 0.76 mW of the lane's 4.78 mW of clock, and the monitor's
+# 436 drew 0.58 mW; four lanes make the dummy loads about 3.6 mW of the
+# slice. At the tree step on the committed placements, without them: the
+# lane's clock 4.84 to 3.83 mW in the placement estimate at TT, 803 to 786
+# hold buffers, setup skew 164.4 to 161.7 ps; the monitor 409 to 389 hold
+# buffers (with its repair's cap below) (runs/power_recovery_01.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -dont_use_dummy_load
 export PRE_CTS_TCL  = $(FLOW_LIB)/cts_start.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/cts_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
