@@ -96,13 +96,13 @@ if {$mode eq "shift"} {
 # takes -20 ps, so that the monitor pads its short path behind the pin. The
 # other south inputs read -2.2 ps or later once the top's own hold buffers
 # are counted, and keep 0 ps: at -20 ps for all of them the tree step took 489
-# hold buffers against 409. The band inputs come from top registers and came
-# at +23.6 ps or later (cfg_req_valid): they take +20 ps. The scan inputs came
-# at +16.3 ps, but the top's chains are stitched again in every build, so they
-# keep 0 ps.
+# hold buffers against 409. The band inputs came at +23.6 ps or later
+# (cfg_req_valid) and the scan inputs at +16.3 ps, but sign-off's sdc check
+# holds every minimum input delay at 0 ps or less against the mean arrival,
+# so they keep 0 ps (at +20 ps for the band, the monitor failed it).
 set ready_min -20
 set south_min 0
-set band_min 20
+set band_min 0
 set scan_min 0
 
 source /opt/signoff/sdc.tcl

@@ -293,12 +293,13 @@ come from top registers and arrive 23.6 ps after the mean or later.
        south inputs the monitor's tree step took 489 hold buffers against 409
    * - ``mtr_ready``, ``cfg_req_*``, ``rst_n``, ``scan_en`` (band)
      - 0
-     - +20
-     - the earliest, +23.6 ps, rounded down to 5 ps
+     - 0
+     - +23.6 ps measured at the earliest, but sign-off's sdc check holds a
+       minimum input delay at 0 ps or less against the mean arrival: a build
+       with +20 ps failed it (runs/power_recovery_01.rst)
    * - ``scan_in*``
      - 0
      - 0
-     - +16.3 ps measured, but the top's chains are stitched again in every
-       build, so the old figure stays
+     - +16.3 ps measured; held at 0 ps as the band
 
 The maximum budgets and the output budgets are unchanged.
