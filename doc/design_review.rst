@@ -17,8 +17,9 @@ the RTL. Finding 17 concerns the sweep's retry in the monitor banks and was
 fixed in the specification and the RTL after the freeze, finding 18 the
 register-bus end point's reset, and finding 19 the bench's own model.
 Findings 20 and 21 come from the review of finding 17's change, which worked
-cases from the requirements and the plan alone. Findings 22 and 23 come from
-the signed-off layouts: flat timing's margin and the hold-buffer counts. Later changes to the
+cases from the requirements and the plan alone. Findings 22 to 24 come from
+the signed-off layouts: flat timing's margin, the hold-buffer counts and the
+power. Later changes to the
 architecture get the same review.
 
 Sections named in the table are those of the Kaposvar-ALB slice
@@ -314,11 +315,15 @@ Findings
        measured figures as hold and setup uncertainty at each partition's
        clock pin (lane 14 / 18 ps, monitor 13 / 23 ps).
      - Flat timing, both modes (runs/hold_recovery_01.rst)
-     - open: flat hold +3.0 ps at FF against the 5.0 ps target
-       (slice_final_11), on ``prb_req_ready`` into the monitor, whose pin
-       feeds both a setup-critical and a hold-critical register inside it;
-       the hold offsets alone gave +8.0 ps and flat setup -1.3 ps
-       (slice_final_10). Flat setup +19.1 ps at SS.
+     - fixed in a build, not yet in signed-off layouts: flat hold +3.0 ps
+       at FF (slice_final_11), on ``prb_req_ready`` into the monitor, whose
+       pin feeds both a setup-critical and a hold-critical register inside
+       it; the hold offsets alone gave +8.0 ps and flat setup -1.3 ps
+       (slice_final_10). Third attempt: the monitor's minimum input budget
+       of that port, measured in flat timing (scripts/min_input_budget.tcl,
+       doc/budgets.rst), -20 ps. slice_final_12 reads flat hold +8.9 ps and
+       flat setup +14.1 ps, but did not sign off for other reasons
+       (runs/power_recovery_01.rst).
    * - 23
      - The layouts of runs/signoff_clean_04.rst carried 838, 949 and 2,066
        hold buffers (lane, monitor, top), the top's for about 4,600 cells of
@@ -335,6 +340,25 @@ Findings
      - Hold buffers by class (scripts/hold_classes.tcl), runs/hold_recovery_01.rst
      - fixed: lane 838, monitor 425 (monitor_final_09), top 796
        (slice_final_11)
+   * - 24
+     - Sign-off power of slice_final_11 rose to 180.09 mW from 179.92 while
+       its hold buffers fell. The clock drew 4.80 mW in each lane, 4.35 mW
+       in the monitor and 2.38 mW in the top: the tree builder's dummy loads
+       (366 in a lane, 436 in the monitor) switch every cycle and serve only
+       to even out its leaf loads, and the clock slew repair made drivers
+       BUFx24 before it split their loads.
+     - low
+     - The partitions' trees are built without dummy loads
+       (flow/lib/partition.mk), and the monitor's slew repair splits at
+       BUFx12. The top keeps both: without dummy loads its setup before hold
+       repair fell from 26.0 to 17.9 ps, and with the cap its tree step took
+       863 hold buffers against 687.
+     - Power by class (scripts/power_classes.py), trials at the tree step,
+       runs/power_recovery_01.rst
+     - open: the build of 25b269b reads lane 36.63 mW, monitor 24.49 mW and
+       slice 175.04 mW, but its slice and monitor did not sign off
+       (monitor_final_10's band budgets, since corrected); the lane's hold
+       buffers rose from 838 to 843
 
 Numbers rechecked
 -----------------

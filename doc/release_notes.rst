@@ -29,6 +29,11 @@ What changed since 1.0
   view-against-flat hold and setup offset at its clock pin; hold repair
   before routing aims lower, and the routed ECO mends the endpoints that
   routing takes under the target on extracted parasitics.
+- Power recovery (runs/power_recovery_01.rst), in the flow at head but in
+  no signed-off layout yet: the partitions' trees without the tree
+  builder's dummy loads, the monitor's clock slew repair split at BUFx12,
+  and the monitor's ``prb_req_ready`` with a -20 ps minimum input budget
+  measured in flat timing (doc/budgets.rst).
 
 State of the layouts
 ~~~~~~~~~~~~~~~~~~~~
@@ -62,9 +67,15 @@ Open items
 - The release run itself (above).
 - Flat hold at FF is +3.0 ps against the 5.0 ps target, on ``prb_req_ready``
   into the monitor, whose pin feeds a setup-critical and a hold-critical
-  register; two attempts are recorded, and the third belongs inside the
-  monitor (review finding 22).
-- The monitor's ``cfg_req_*`` inputs keep a 0 ps minimum budget.
+  register; two attempts are recorded in these layouts, and the third, a
+  minimum budget inside the monitor, gave +8.9 ps in slice_final_12, which
+  is not signed off (review finding 22).
+- The monitor's band inputs keep a 0 ps minimum budget, since sign-off
+  allows none above 0 ps.
+- The head's flow has not yet built a slice that signs off: in its one
+  build (slice_final_12) sign-off setup was +13.0 ps, the top took 1,044
+  hold buffers and the lane 843, while power fell to 175.04 mW and flat
+  hold rose to +8.9 ps (runs/power_recovery_01.rst).
 - The rest of release 1.0's weaknesses below, except monitor mutant 102,
   which a later check kills (runs/mutant_102_01.rst), and the top's scan
   paths, which now take 144 of its 796 hold buffers instead of most of

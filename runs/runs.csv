@@ -92,3 +92,9 @@ slice_grt_10,alb_slice,global route (a69428e: partition hold offsets 14 and 17 p
 slice_final_10,alb_slice,final (a69428e: routed ECO mended 54 endpoints under 10 ps; 816 hold buffers; flat setup -1.3 ps at SS into u_monitor on prb_req_ready: not signed off; flat hold +8.0 ps),27.9,0.0,8.4,0,0,55752,,,,
 slice_grt_11,alb_slice,global route (a2c0dbc: setup offsets 18 and 23 ps and monitor hold offset 13 ps at the partitions' clock pins),7.7,0.0,9.3,0,,55739,,,,
 slice_final_11,alb_slice,final (a2c0dbc: routed ECO mended 50 endpoints under 10 ps; SIGNOFF PASS; own checks pass: clock slew 51.1 ps and skew -19.8 ps; 796 hold buffers; flat setup +19.1 ps hold +3.0 ps),21.0,0.0,4.9,0,0,55751,19.3,8.6,1267.4,8.6
+lane_grt_08,alb_lane,global route (25b269b: tree without dummy loads; 812 hold buffers; 480 clock cells),-1.6,-2.6,15.0,0,,6551,,,,
+lane_final_08,alb_lane,final (25b269b clean build: SIGNOFF PASS; own checks pass; 843 hold buffers; power 36.63 mW),31.1,0.0,11.3,0,0,6562,31.1,11.3,3601.1,11.3
+monitor_grt_10,alb_monitor,global route (25b269b: no dummy loads; slew repair capped at BUFx12; prb_req_ready -20 ps and band +20 ps minimum input delay; 388 hold buffers),-1.4,-5.7,10.1,0,,6506,,,,
+monitor_final_10,alb_monitor,final (25b269b clean build: SIGNOFF FAIL on sdc alone (band minimum input delay +20 ps); own checks pass; 393 hold buffers; power 24.49 mW),22.3,0.0,8.9,0,0,6512,22.3,8.9,3759.6,8.9
+slice_grt_12,alb_slice,global route (25b269b clean build on lane_final_08 and monitor_final_10 views; 787 hold buffers),11.9,0.0,12.0,0,,55742,,,,
+slice_final_12,alb_slice,final (25b269b clean build: routed ECO mended 257 endpoints; 1044 hold buffers; SIGNOFF FAIL on levels alone; own checks pass; power 175.04 mW; flat setup +14.1 ps hold +8.9 ps),19.1,0.0,9.5,0,0,55768,13.0,9.5,1201.3,9.5

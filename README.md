@@ -30,13 +30,28 @@ stage at the commit that last changed its inputs:
   partition's clock pin, repairs to 12 ps and mends under 10 ps on extracted
   parasitics. The top's 2,066 hold buffers became 796.
 
-Every level ends in SIGNOFF PASS and every own check passes (figures below).
+Every level of that set ends in SIGNOFF PASS and every own check passes
+(figures below).
 Flat timing passes in both modes: setup +19.1 ps at SS (+12.6 before) and
 hold +3.0 ps at FF (+2.0 before). The flat hold target of +5.0 ps is missed;
 its path runs from `prb_req_ready` into the monitor, where one pin feeds
 both a setup-critical and a hold-critical register (What is open). Release
 1.1 is not made yet: it needs one `make signoff` and one `make handoff` in
 a clean checkout of its commit.
+
+A later round (runs/power_recovery_01.rst) measured the power by class and
+changed the flow at head: the partitions' trees are built without the tree
+builder's dummy loads, the monitor's clock slew repair splits its buffers at
+BUFx12 instead of making them BUFx24, and the monitor's `prb_req_ready` has
+a -20 ps minimum input budget measured in flat timing (doc/budgets.rst). One
+`make signoff` of 25b269b from an empty build folder (230 minutes) gave
+lane_final_08 (SIGNOFF PASS, 36.63 mW against 37.63), monitor_final_10
+(24.49 mW, but SIGNOFF FAIL on sdc: its band inputs had a +20 ps minimum
+delay, which sign-off does not allow, since corrected) and slice_final_12
+(175.04 mW against 180.09; flat hold +8.9 ps and flat setup +14.1 ps, but
+sign-off setup +13.0 ps and 1,044 top hold buffers). That build is not the
+signed-off set, and the head's flow has not yet built a slice that signs
+off: the layouts named below stay the signed-off ones.
 
 ## Release 1.0
 
@@ -88,6 +103,22 @@ runs/signoff_clean_04.rst:
 | Sign-off setup / hold, monitor | +28.6 / +6.8 ps | positive, down 5 ps at most | +24.0 / +8.2 ps | yes |
 | Sign-off setup / hold, slice | +24.2 / +13.2 ps | positive, down 5 ps at most | +19.3 / +8.6 ps | yes |
 | Power, lane / monitor / slice | 37.6 / 25.47 / 179.9 mW | the slice's falls | 37.6 / 25.48 / 180.1 mW | no (one attempt) |
+
+The build of 25b269b (runs/power_recovery_01.rst: lane_final_08,
+monitor_final_10, slice_final_12), against the same targets. Its monitor and
+slice did not sign off, so it is no result of record:
+
+| Figure | Target | Build of 25b269b | Met in that build |
+|---|---|---|---|
+| Flat hold at FF, both modes | +5.0 ps or more | +8.9 ps (inside the monitor, scan path) | yes |
+| Top hold buffers | 1,000 or fewer | 1,044 | no |
+| Monitor hold buffers | 500 or fewer | 393 | yes |
+| Lane hold buffers | 838 or fewer | 843 | no |
+| Flat setup at SS | +10.0 ps or more | +14.1 ps | yes |
+| Sign-off setup / hold, lane | 22.6 / 5.0 ps or more | +31.1 / +11.3 ps | yes |
+| Sign-off setup / hold, monitor | 23.6 / 1.8 ps or more | +22.3 / +8.9 ps (SIGNOFF FAIL on sdc) | no |
+| Sign-off setup / hold, slice | 19.2 / 8.2 ps or more | +13.0 / +9.5 ps | no |
+| Power, lane / monitor / slice | the slice's falls | 36.63 / 24.49 / 175.04 mW | yes |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
@@ -216,17 +247,22 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 
 - Release 1.1: one `make signoff` and one `make handoff` in a clean
   checkout of its commit, and `signoff run --release` on every level, have
-  not been run for this round's layouts.
-- Flat hold at FF is +3.0 ps against the 5.0 ps target (slice_final_11), on
-  `prb_req_ready` into the monitor's `issue_valid`. The same monitor pin
-  feeds `prb_req_valid` through a slow path, so delay before the pin trades
-  one for the other: with the hold offsets alone the top padded it and flat
-  setup fell to -1.3 ps (slice_final_10); with the setup offsets it leaves
-  it and flat hold is +3.0 ps. Two attempts are made; the third is inside
-  the monitor, a minimum budget for that port measured from the flat
-  context, so that the monitor pads the short path alone.
-- The monitor's input ports driven by top registers (`cfg_req_*`) keep
-  their 0 ps minimum budget; no flat-context budget was set this round.
+  not been run on layouts that sign off.
+- The head's flow has not built a slice that signs off. In the build of
+  25b269b (runs/power_recovery_01.rst) the slice's setup fell to +13.0 ps
+  (its output reference register clocked 6.3 ps earlier), the routed ECO
+  mended 257 endpoints at the lanes' inputs (the lanes' new views read 10.8
+  to 11.7 ps better than flat timing there, against the 14 ps that the
+  slice's flow assumes), the top took 1,044 hold buffers and the lane 843.
+  monitor_final_11, with the corrected band budget, is being built; the
+  slice must be built on its views.
+- Flat hold at FF: +3.0 ps in the signed-off set (slice_final_11), on
+  `prb_req_ready` into the monitor's `issue_valid`, whose pin also feeds a
+  slow path. The third attempt, the monitor's -20 ps minimum budget on that
+  port, gave +8.9 ps in slice_final_12, which is not signed off.
+- The monitor's band inputs, driven by top registers, arrive 23.6 ps after
+  its mean clock arrival or later in flat timing, but keep their 0 ps
+  minimum budget: sign-off holds minimum input delays at 0 ps or less.
 - The decoder's input registers sit at the late end of the top's tree, and
   `cfg_in_data` takes 363 of the top's 796 hold buffers, mostly for the
   derates on both clock paths against the port's 0 ps minimum budget, which
@@ -262,13 +298,11 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   extracted database). `make signoff` builds every level from
   its RTL to GDS and runs the sign-off command, the project's own checks and
   flat timing on each. It builds both partitions side by side, then the
-  slice while the partitions are signed off. The last build from an empty
-  build folder took 73 minutes for the partitions and 141 for the rest
-  (runs/signoff_clean_02.rst, before `make signoff` built the slice beside
-  the partitions' sign-off); the 3 h 30 min of runs/signoff_clean_04.rst
-  was a partial rebuild, with the lane already built and the monitor
-  rebuilt from its tree step. The slice's mutants take 40 of its sign-off's
-  47 minutes.
+  slice while the partitions are signed off. From an empty build folder
+  and HOME it took 230 minutes for every level, sign-off and flat timing
+  included, on 15 cores (runs/power_recovery_01.rst, 25b269b); the 3 h
+  30 min of runs/signoff_clean_04.rst was a partial rebuild. The slice's
+  mutants take 40 of its sign-off's 47 minutes.
 - signoff/, designs/: the sign-off configurations, their locked limits and
   the design descriptions.
 - scripts/: the project's own checks (floorplan and scan targets, scan shift,
