@@ -357,8 +357,8 @@ Findings
        runs/power_recovery_01.rst
      - open: the build of 25b269b reads lane 36.63 mW, monitor 24.49 mW and
        slice 175.04 mW, but its slice and monitor did not sign off
-       (monitor_final_10's band budgets, since corrected); the lane's hold
-       buffers rose from 838 to 843
+       (monitor_final_10's band budgets, since corrected; monitor_final_11
+       signs off at 24.49 mW); the lane's hold buffers rose from 838 to 843
 
 Numbers rechecked
 -----------------

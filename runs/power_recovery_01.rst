@@ -291,3 +291,33 @@ What this build missed, against runs/signoff_clean_04.rst:
 The release run is therefore not made from this build. The next slice
 build takes monitor_final_11's views, and the top's lane hold offset and the
 balance of its output reference need the measurements above.
+
+monitor_final_11
+----------------
+
+The monitor was built again at 4f325c3 (band minimum delay 0 ps,
+``prb_req_ready`` -20 ps) in a clean clone (``make monitor-views``, 6
+threads), and signed off there. Its first sign-off passed 27 checks and
+failed only record, on power (24.494 mW against the 25.479 recorded for
+monitor_final_09, beyond 2%); run again with ``--record`` it gave SIGNOFF
+PASS, 27 checks, and runs/signoff.csv holds its figures and
+lane_final_08's. Hold buffers 412 (407 at global route), setup +21.8 ps and hold
++8.7 ps at sign-off, power 24.49 mW, IR 0.24%, and every own check passes
+(clock slew 48.8 ps and port-register skew +12.5 ps at SS, chains of 734
+to 797 flops, starting utilization 56.3%, SLVT 11.9%).
+Its setup, +21.8 ps against 23.6 ps at the least, misses the round's
+target; the worst setup paths of its flow report run from the banks'
+``pending_data`` registers into the SRAMs.
+
+Trial: the slice's lane hold offset at 12 ps
+--------------------------------------------
+
+On slice_final_12's placement and views (lane_final_08, monitor_final_10),
+the slice's tree step, global route, detailed route and routed ECO ran again
+in a scratch clone (``flow/orfs.sh``, 8 threads) with the lanes' hold offset
+at 12 ps instead of 14, near the 10.8 to 11.7 ps that the new lanes' views
+read. The tree step took 616 hold buffers (681), global route 106 (106) and
+the routed ECO 270 (257), 992 in all against 1,044. The routed ECO still
+mended about 230 endpoints at the lanes' ``dsc_*`` inputs: what takes those
+paths under 10 ps between global route's estimate and the extracted
+parasitics is not the offset, and was not found in this round. Not kept.

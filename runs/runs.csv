@@ -98,3 +98,5 @@ monitor_grt_10,alb_monitor,global route (25b269b: no dummy loads; slew repair ca
 monitor_final_10,alb_monitor,final (25b269b clean build: SIGNOFF FAIL on sdc alone (band minimum input delay +20 ps); own checks pass; 393 hold buffers; power 24.49 mW),22.3,0.0,8.9,0,0,6512,22.3,8.9,3759.6,8.9
 slice_grt_12,alb_slice,global route (25b269b clean build on lane_final_08 and monitor_final_10 views; 787 hold buffers),11.9,0.0,12.0,0,,55742,,,,
 slice_final_12,alb_slice,final (25b269b clean build: routed ECO mended 257 endpoints; 1044 hold buffers; SIGNOFF FAIL on levels alone; own checks pass; power 175.04 mW; flat setup +14.1 ps hold +8.9 ps),19.1,0.0,9.5,0,0,55768,13.0,9.5,1201.3,9.5
+monitor_grt_11,alb_monitor,global route (4f325c3: band minimum input delay back to 0 ps; 407 hold buffers),-1.4,-5.7,10.1,0,,6507,,,,
+monitor_final_11,alb_monitor,final (4f325c3: SIGNOFF PASS; own checks pass: clock slew 48.8 ps and skew +12.5 ps; 412 hold buffers; power 24.49 mW),21.8,0.0,8.7,0,0,6515,21.8,8.7,3729.9,8.7

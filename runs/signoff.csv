@@ -2,33 +2,33 @@ name,figure,value
 alb_lane,bench_dead_path_us,7.277
 alb_lane,bench_decision_rate_gps,4.7638
 alb_lane,bench_latency_cycles,7
-alb_lane,cell_area_um2,3926.55
+alb_lane,cell_area_um2,3881.79
 alb_lane,core_area_um2,10838.5
 alb_lane,die_area_um2,10972.7
 alb_lane,excepted_endpoints,0
 alb_lane,exceptions,1
-alb_lane,hold_slack_ns,0.009998
+alb_lane,hold_slack_ns,0.0113
 alb_lane,period_ns,0.833
-alb_lane,power_mw,37.6346
-alb_lane,setup_slack_ns,0.027587
+alb_lane,power_mw,36.6342
+alb_lane,setup_slack_ns,0.031147
 alb_lane,synth_cells,26843
 alb_lane,timed_endpoints,20545
-alb_lane,wire_length_um,168357
+alb_lane,wire_length_um,169165
 alb_monitor,bench_dead_path_us,7.277
 alb_monitor,bench_decision_rate_gps,4.7638
 alb_monitor,bench_latency_cycles,7
-alb_monitor,cell_area_um2,3756.2
+alb_monitor,cell_area_um2,3705.49
 alb_monitor,core_area_um2,10704.1
 alb_monitor,die_area_um2,10860.9
 alb_monitor,excepted_endpoints,0
 alb_monitor,exceptions,1
-alb_monitor,hold_slack_ns,0.008238
+alb_monitor,hold_slack_ns,0.008675
 alb_monitor,period_ns,0.833
-alb_monitor,power_mw,25.4788
-alb_monitor,setup_slack_ns,0.024031
+alb_monitor,power_mw,24.4937
+alb_monitor,setup_slack_ns,0.021768
 alb_monitor,synth_cells,24803
 alb_monitor,timed_endpoints,24069
-alb_monitor,wire_length_um,137665
+alb_monitor,wire_length_um,137667
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7

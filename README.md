@@ -51,7 +51,13 @@ delay, which sign-off does not allow, since corrected) and slice_final_12
 (175.04 mW against 180.09; flat hold +8.9 ps and flat setup +14.1 ps, but
 sign-off setup +13.0 ps and 1,044 top hold buffers). That build is not the
 signed-off set, and the head's flow has not yet built a slice that signs
-off: the layouts named below stay the signed-off ones.
+off. The monitor, built again at 4f325c3 with the band's budget at 0 ps
+(monitor_final_11), signs off: SIGNOFF PASS, 27 checks, every own check,
+412 hold buffers, 24.49 mW, setup +21.8 ps and hold +8.7 ps.
+runs/signoff.csv now holds the figures of lane_final_08 and
+monitor_final_11, which the head's flow builds, and slice_final_11's; the
+figures in the tables below are those of the signed-off set of the last
+round unless the second table names the new build.
 
 ## Release 1.0
 
@@ -65,8 +71,8 @@ in it: the monitor's starting utilization and the slice's clock slew.
 ## Targets and results
 
 Figures come from this round's layouts, lane_final_07, monitor_final_09 and
-slice_final_11 (runs/hold_recovery_01.rst; runs/signoff.csv, recorded by
-their sign-off), unless a run is named. Function figures are unchanged.
+slice_final_11 (runs/hold_recovery_01.rst; recorded by their sign-off in
+runs/signoff.csv up to d40b9cc), unless a run is named. Function figures are unchanged.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -87,7 +93,7 @@ their sign-off), unless a run is named. Function figures are unchanged.
 | Scan chains | 800 flops or less | lane 603 to 654, monitor 734 to 797, top 321 to 385 | check_floorplan, scan_shift |
 | Channels | 10 um or less | lanes 9.987 um apart, band 9.878 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 56.3% | check_floorplan |
-| Hold buffers | none | lane 838, monitor 425, top 796 | flow summaries (runs/*_final_summary.txt) |
+| Hold buffers | none | lane 838, monitor 425, top 796 | flow summaries (runs/slice_final_summary.txt; the lane's and monitor's summaries are now lane_final_08's and monitor_final_11's) |
 
 This round's own targets (runs/hold_recovery_01.rst), against
 runs/signoff_clean_04.rst:
@@ -116,7 +122,7 @@ slice did not sign off, so it is no result of record:
 | Lane hold buffers | 838 or fewer | 843 | no |
 | Flat setup at SS | +10.0 ps or more | +14.1 ps | yes |
 | Sign-off setup / hold, lane | 22.6 / 5.0 ps or more | +31.1 / +11.3 ps | yes |
-| Sign-off setup / hold, monitor | 23.6 / 1.8 ps or more | +22.3 / +8.9 ps (SIGNOFF FAIL on sdc) | no |
+| Sign-off setup / hold, monitor | 23.6 / 1.8 ps or more | +22.3 / +8.9 ps (SIGNOFF FAIL on sdc); monitor_final_11 +21.8 / +8.7 ps (SIGNOFF PASS) | no |
 | Sign-off setup / hold, slice | 19.2 / 8.2 ps or more | +13.0 / +9.5 ps | no |
 | Power, lane / monitor / slice | the slice's falls | 36.63 / 24.49 / 175.04 mW | yes |
 
@@ -254,8 +260,11 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   mended 257 endpoints at the lanes' inputs (the lanes' new views read 10.8
   to 11.7 ps better than flat timing there, against the 14 ps that the
   slice's flow assumes), the top took 1,044 hold buffers and the lane 843.
-  monitor_final_11, with the corrected band budget, is being built; the
-  slice must be built on its views.
+  monitor_final_11, with the corrected band budget, signs off, but its
+  setup (+21.8 ps) is under the round's 23.6 ps; the slice must be built on
+  its views. A trial with the lanes' hold offset at 12 ps gave 992 top hold
+  buffers, but the ECO's 270 endpoints at the lanes' inputs remain, and
+  their cause is not found.
 - Flat hold at FF: +3.0 ps in the signed-off set (slice_final_11), on
   `prb_req_ready` into the monitor's `issue_valid`, whose pin also feeds a
   slow path. The third attempt, the monitor's -20 ps minimum budget on that
