@@ -277,10 +277,10 @@ What this build missed, against runs/signoff_clean_04.rst:
   is unchanged (610.7 ps against 610.3), but the port's reference register
   in the top (``u_decoder.cfg_out_valid``) is clocked 6.3 ps earlier.
 - The top's hold buffers, 1,044 against 1,000. The tree step and global
-  route took 787, as slice_final_11 about did, but the routed ECO mended
-  257 endpoints under 10 ps on extracted parasitics against 50 before, 230
-  of them at the lanes' descriptor and scan inputs. The lanes' views now
-  read 10.8 to 11.7 ps better than flat timing at those pins
+  route took 787, but the routed ECO mended 257 endpoints under 10 ps on
+  extracted parasitics against 50 before, 237 of them at the lanes'
+  descriptor and scan inputs. The lanes' views now read those pins 10.8 to
+  11.6 ps better than flat timing on average, 12.4 ps at most
   (scripts/view_hold_offset.tcl), against the 14 ps that the slice's flow
   assumes at the lanes' clock pins.
 - The lane's hold buffers, 843 against 838: 786 at the tree step (803
@@ -315,9 +315,9 @@ Trial: the slice's lane hold offset at 12 ps
 On slice_final_12's placement and views (lane_final_08, monitor_final_10),
 the slice's tree step, global route, detailed route and routed ECO ran again
 in a scratch clone (``flow/orfs.sh``, 8 threads) with the lanes' hold offset
-at 12 ps instead of 14, near the 10.8 to 11.7 ps that the new lanes' views
-read. The tree step took 616 hold buffers (681), global route 106 (106) and
+at 12 ps instead of 14, within the 10.8 to 12.4 ps by which the new lanes'
+views read the descriptor pins better than flat timing. The tree step took 616 hold buffers (681), global route 106 (106) and
 the routed ECO 270 (257), 992 in all against 1,044. The routed ECO still
-mended about 230 endpoints at the lanes' ``dsc_*`` inputs: what takes those
+mended most of its endpoints at the lanes' ``dsc_*`` inputs: what takes those
 paths under 10 ps between global route's estimate and the extracted
 parasitics is not the offset, and was not found in this round. Not kept.

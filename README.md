@@ -258,7 +258,7 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   25b269b (runs/power_recovery_01.rst) the slice's setup fell to +13.0 ps
   (its output reference register clocked 6.3 ps earlier), the routed ECO
   mended 257 endpoints at the lanes' inputs (the lanes' new views read 10.8
-  to 11.7 ps better than flat timing there, against the 14 ps that the
+  to 12.4 ps better than flat timing there, against the 14 ps that the
   slice's flow assumes), the top took 1,044 hold buffers and the lane 843.
   monitor_final_11, with the corrected band budget, signs off, but its
   setup (+21.8 ps) is under the round's 23.6 ps; the slice must be built on
