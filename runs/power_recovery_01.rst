@@ -87,6 +87,11 @@ names, gave the clock by kind:
      - 10, 0.22 mW
      - 27 BUFx24, 0.54 mW
 
+The table comes from ``python3 scripts/power_classes.py
+build/signoff/LEVEL/power/instances.tsv``, which ends with status 1 on a
+missing file ("No such file or directory") and on a table with a wrong
+header ("unexpected header ['instance', 'cell']"); both were tried.
+
 Two causes stood out:
 
 - The tree builder adds dummy loads to even out the load of its leaf buffers.
