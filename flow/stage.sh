@@ -58,6 +58,11 @@ main() {
         variables="$variables CLOCK_GATE_MAX_FLOPS"
         files="$files $flow_dir/lib/gate_split.tcl $flow_dir/lib/global_place_done.tcl"
       fi
+      # The output port buffers' own master, hashed only where a level sets it
+      if grep -q '^export OUTPUT_PORT_BUFFER' "$config"; then
+        variables="$variables OUTPUT_PORT_BUFFER"
+        files="$files $flow_dir/lib/global_place_done.tcl $flow_dir/lib/output_buffers.tcl"
+      fi
       targets="do-place"
       result=$results/3_place.odb
       ;;

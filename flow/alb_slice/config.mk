@@ -83,6 +83,12 @@ export SCAN_CHAIN_BITS = 30 31 32 33
 # the strips, between the pin and the partition pin that it meets.
 export DONT_BUFFER_PORTS = 0
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+# Output ports then get a stronger buffer of their own
+# (flow/lib/output_buffers.tcl): the worst sign-off setup path of
+# slice_final_12, +13.0 ps, ended in a BUFx2 that took 46.7 ps into the
+# port's 10 fF.
+export OUTPUT_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/alb_slice/global_place_done.tcl
 
 # CLOCK TREE
 # A trunk along the band and the partition branches are drawn by the hook, the
@@ -118,8 +124,17 @@ export TOP_CLOCK_GROUP_EARLY = 18
 # sized buffers put the port registers from -11.5 to +26.7 ps of the mean of
 # all flops at SS, the top's decoder registers at the late end. The lanes hold
 # most flops, so aiming them 8 ps later moves that mean about 7 ps later and
-# centres the window (runs/slice_clock_slew_01.rst).
-export TOP_CLOCK_BALANCE_AIM = -2
+# centres the window (runs/slice_clock_slew_01.rst). From slice_final_12 on,
+# with the partitions' trees built without dummy loads, extraction put the
+# lanes 10.9 ps later against the top registers' mean than this step's
+# estimate (scripts/clock_estimate.tcl), so the descriptor inputs lost hold
+# after routing and the routed ECO mended 237 endpoints there. Aimed 12 ps
+# early, the lanes land 2 to 7 ps before the top's mean on the final layout
+# and the top took 854 hold buffers against 1,044 (-8 ps: 892, with an input
+# hold path at +1.0 ps at sign-off; runs/slice_recovery_01.rst). The top's
+# latest port registers then stand +29.0 ps from the mean of all flops at SS,
+# against the clock check's 30 ps.
+export TOP_CLOCK_BALANCE_AIM = -12
 # Hold and setup uncertainty added in the flow at each partition's clock pin,
 # in ps: how much worse flat timing reads hold at FF and setup at SS at the
 # partition's input pins than the slice's view of them
@@ -128,7 +143,10 @@ export TOP_CLOCK_BALANCE_AIM = -2
 # 100 ps (setup) of the limit. Hold, on slice_final_09: lane 13.9 ps, monitor
 # 12.7 ps (its mtr_ready, 16.9 ps, has 89 ps of flat hold slack). Setup, on
 # slice_final_10: lane 17.3 ps (scan_in), monitor 22.3 ps (prb_req_ready).
-export TOP_PARTITION_HOLD_OFFSET = alb_lane 14 alb_monitor 13
+# The lanes' hold offset fell from 14 to 12 ps with lane_final_08's views,
+# which read the descriptor pins 10.8 to 11.6 ps better than flat timing on
+# average and 12.4 ps at most (slice_final_12, runs/slice_recovery_01.rst).
+export TOP_PARTITION_HOLD_OFFSET = alb_lane 12 alb_monitor 13
 export TOP_PARTITION_SETUP_OFFSET = alb_lane 18 alb_monitor 23
 export PRE_CTS_TCL  = $(FLOW_LIB)/top_clock.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/top_clock_done.tcl
