@@ -100,3 +100,7 @@ slice_grt_12,alb_slice,global route (25b269b clean build on lane_final_08 and mo
 slice_final_12,alb_slice,final (25b269b clean build: routed ECO mended 257 endpoints; 1044 hold buffers; SIGNOFF FAIL on levels alone; own checks pass; power 175.04 mW; flat setup +14.1 ps hold +8.9 ps),19.1,0.0,9.5,0,0,55768,13.0,9.5,1201.3,9.5
 monitor_grt_11,alb_monitor,global route (4f325c3: band minimum input delay back to 0 ps; 407 hold buffers),-1.4,-5.7,10.1,0,,6507,,,,
 monitor_final_11,alb_monitor,final (4f325c3: SIGNOFF PASS; own checks pass: clock slew 48.8 ps and skew +12.5 ps; 412 hold buffers; power 24.49 mW),21.8,0.0,8.7,0,0,6515,21.8,8.7,3729.9,8.7
+slice_trial_13,alb_slice,final (trial: BUFx4 output port buffers and the lanes' hold offset at 12 ps with the aim at -2 ps on lane_final_08 and monitor_final_11; 899/924/1044 hold buffers at tree step/global route/final; sign-off timing groups only),17.0,0.0,9.3,0,,55776,19.0,10.2,1427.7,10.2
+slice_trial_14,alb_slice,final (as slice_trial_13 with the partitions aimed 12 ps before the top registers' mean; 656/737/854 hold buffers; flat setup +14.7 ps hold +7.3 ps; clock check port registers +29.0 ps of 30; sign-off timing groups only),23.7,0.0,9.1,0,,55763,25.6,10.7,1428.4,10.5
+slice_trial_15,alb_slice,final (as slice_trial_14 without hold repair at global route; 656/656/935 hold buffers; sign-off timing groups only; dropped),23.0,0.0,9.0,0,,55771,26.5,10.6,1417.9,10.6
+slice_trial_16,alb_slice,final (as slice_trial_13 with the partitions aimed 8 ps early; 706/774/892 hold buffers; hold +1.0 ps at sign-off on cfg_in_last; sign-off timing groups only; dropped),24.7,0.0,0.2,0,,55765,26.9,1.0,1420.4,1.0
