@@ -9,13 +9,12 @@ notes give what the chip team needs to place, supply, clock, configure and
 test it. Ports and registers are described in the Kaposvar-ALB interface, and
 the function in the Kaposvar-ALB slice specification.
 
-Layout figures come from the final layouts lane_final_07 (that of release
-1.0), monitor_final_09 and slice_final_11, built in the clean clone of
-runs/signoff_clean_04.rst as it followed main through the hold recovery
-(runs/hold_recovery_01.rst). Release 1.1's run from a clean checkout of one
-commit is not made yet. We read the outlines, pins, clock
-insertion delays and scan chains from each level's final database, netlist
-and parasitics with OpenROAD and OpenSTA sessions that only read them. Power
+Layout figures come from the final layouts of release 1.1, lane_final_08,
+monitor_final_11 and slice_final_13, built in the clean clone of
+runs/signoff_clean_05.rst. The outlines, pins, clock
+insertion delays and scan chains were read from each level's final
+database, netlist and parasitics with OpenROAD and OpenSTA sessions that
+only read them. Power
 and IR figures are those of each level's sign-off.
 
 Outline
@@ -33,17 +32,17 @@ Outline
      - 74.205 x 147.870
      - 10,972.7
      - 11,044 at most
-     - lane_final_07
+     - lane_final_08
    * - ``alb_monitor``
      - 179.977 x 60.346
      - 10,860.9
      - 10,861 at most
-     - monitor_final_09
+     - monitor_final_11
    * - ``alb_slice``
      - 327.360 x 220.590
      - 72,212.3
      - 72,511 at most
-     - slice_final_11
+     - slice_final_13
 
 The die sizes are those of each level's final database. The lane is
 smaller than in lane_final_05 (74.443 x 148.346 um), because its synthesis
@@ -51,8 +50,8 @@ gave fewer cells at the same starting utilization. The monitor keeps its
 outline through a fixed die size in its configuration. With the sweep
 marks it started at 61.0% utilization against the planned 56%
 (monitor_final_07); since its synthesis puts registers that share an enable
-behind clock gates, it starts at 56.3% (monitor_final_08 and
-monitor_final_09). The slice's
+behind clock gates, it starts at 56.3% (monitor_final_08 to
+monitor_final_11). The slice's
 die follows from the partitions' sizes. Its core is four lane widths and
 three 10 um channels wide, and as many whole rows tall as the lane, the
 band, the monitor and the two strips of port buffers need, so it is smaller
@@ -216,7 +215,7 @@ the figure from which the port budgets count. SRAM clock pins and clock gates
 are not counted. Each cell gives the mean, with the earliest and latest flop
 in parentheses.
 
-.. list-table:: From the slice's clock pin (slice_final_11)
+.. list-table:: From the slice's clock pin (slice_final_13)
    :header-rows: 1
 
    * - Flops
@@ -226,53 +225,55 @@ in parentheses.
      - FF, 0.77 V, 0 C (ps)
    * - Slice, every flop
      - 21,061
-     - 534.8 (503.2 to 580.0)
-     - 407.7 (385.6 to 445.6)
-     - 335.0 (318.7 to 368.1)
+     - 531.9 (505.6 to 588.8)
+     - 404.0 (381.1 to 448.6)
+     - 330.6 (309.8 to 367.7)
    * - Slice, the top's own flops
      - 1,422
-     - 532.4 (514.7 to 580.0)
-     - 404.9 (393.3 to 445.6)
-     - 331.5 (318.8 to 368.1)
+     - 539.8 (524.6 to 588.8)
+     - 408.6 (394.8 to 448.6)
+     - 332.9 (320.1 to 367.7)
    * - Slice, flops of ``u_lane0``
      - 3,757
-     - 540.2 (528.6 to 557.7)
-     - 411.1 (399.3 to 422.3)
-     - 337.1 (325.5 to 345.6)
+     - 535.0 (523.9 to 556.1)
+     - 407.7 (396.4 to 420.9)
+     - 334.8 (323.9 to 344.2)
    * - Slice, flops of ``u_lane1``
      - 3,757
-     - 539.1 (527.5 to 556.6)
-     - 410.0 (398.2 to 421.2)
-     - 336.1 (324.5 to 344.6)
+     - 533.9 (522.8 to 555.0)
+     - 406.7 (395.3 to 419.8)
+     - 333.7 (322.8 to 343.2)
    * - Slice, flops of ``u_lane2``
      - 3,757
-     - 534.0 (522.4 to 551.5)
-     - 406.0 (394.3 to 417.2)
-     - 332.8 (321.2 to 341.3)
+     - 530.0 (518.9 to 551.1)
+     - 403.1 (391.8 to 416.3)
+     - 330.4 (319.4 to 339.8)
    * - Slice, flops of ``u_lane3``
      - 3,757
-     - 533.1 (521.5 to 550.6)
-     - 405.3 (393.5 to 416.5)
-     - 332.2 (320.5 to 340.6)
+     - 529.7 (518.6 to 550.7)
+     - 402.8 (391.5 to 415.9)
+     - 330.1 (319.1 to 339.5)
    * - Slice, flops of ``u_monitor``
      - 4,611
-     - 529.7 (503.2 to 543.7)
-     - 407.1 (385.6 to 419.1)
-     - 337.7 (318.7 to 348.9)
+     - 528.5 (505.6 to 542.5)
+     - 398.9 (381.1 to 407.7)
+     - 324.5 (309.8 to 331.7)
 
-We measured these with ``scripts/clock_insertion.tcl`` in OpenSTA, one
+These come from ``scripts/clock_insertion.tcl`` in OpenSTA, one
 corner a session, on the final netlists and parasitics of every level, each
 partition's read once for each of its instances, as
 ``scripts/clock_tree_check.tcl`` loads them, and took each flop's arrival as
 the sign-off command's SDC helper takes it. At SS the lanes' flops are
-clocked from 0.7 to 7.8 ps after the top's mean and the monitor's 2.7 ps
-before it; the top's own flops spread over 65 ps, the latest of them one
-group at 580.0 ps. With the 5% OCV derate the mean late arrival over every
-flop is 571.3 ps at SS, 434.9 ps at TT and 356.9 ps at FF, which is what the
-project's own clock check takes.
+clocked from 4.8 to 10.1 ps before the mean of the top's own flops and the
+monitor's 11.3 ps before it, since the slice's flow aims the partitions
+12 ps early against a shift that routing makes (runs/slice_recovery_01.rst);
+the top's own flops spread over 64 ps, the latest at 588.8 ps. With the 5%
+OCV derate the mean late arrival over every flop is 567.9 ps at SS,
+430.7 ps at TT and 352.0 ps at FF, which is what the project's own clock
+check takes.
 
 The port budgets count from the clock at a register of the top near the mean
-of the top's own flops, which is 532.4 ps after the ``clk`` pin at SS. The
+of the top's own flops, which is 539.8 ps after the ``clk`` pin at SS. The
 chip's tree should therefore reach a slice's ``clk`` pin that much ahead of
 the chip registers that face that slice, so that both sides are clocked
 together. The hand-off Liberty models carry the slice's own tree as
@@ -292,16 +293,16 @@ the partition.
      - SS, 0.63 V, 100 C (ps)
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
-   * - ``alb_lane`` (lane_final_07)
+   * - ``alb_lane`` (lane_final_08)
      - 3,757
-     - 273.8 (262.2 to 291.3)
-     - 203.8 (192.0 to 215.0)
-     - 163.6 (152.0 to 172.1)
-   * - ``alb_monitor`` (monitor_final_09)
+     - 271.5 (260.4 to 292.5)
+     - 202.5 (191.1 to 215.6)
+     - 162.7 (151.8 to 172.1)
+   * - ``alb_monitor`` (monitor_final_11)
      - 4,611
-     - 271.9 (245.4 to 285.9)
-     - 209.7 (188.2 to 221.7)
-     - 175.1 (156.1 to 186.3)
+     - 266.8 (243.9 to 280.7)
+     - 198.9 (181.2 to 207.8)
+     - 160.3 (145.6 to 167.5)
 
 Port budgets
 ------------
@@ -383,22 +384,22 @@ testbench's workload run at TT.
      - Run
    * - ``alb_lane``
      - 0.25%
-     - 37.6
-     - lane_final_07
+     - 36.63
+     - lane_final_08
    * - ``alb_monitor``
      - 0.24%
-     - 25.5
-     - monitor_final_09
+     - 24.49
+     - monitor_final_11
    * - ``alb_slice``
-     - 1.09% on ``VDD``
-     - 180.1
-     - slice_final_11
+     - 1.05% on ``VDD``
+     - 175.07
+     - slice_final_13
 
 The slice's IR figure rests on the bump array that the specification
 assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
 ``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
 pads, and the origin is half a pitch (25 um) in from the die's lower-left
-corner. On the die of slice_final_11 (the same as slice_final_09) that gives 35 pads that overlap the
+corner. On the die of slice_final_13 (the same as slice_final_09) that gives 35 pads that overlap the
 slice, seven columns by five rows, 18 for ``VDD`` and 17 for ``VSS``. The
 fifth row is centred 4.41 um beyond the north edge. Each pad feeds the M9
 straps of its own net at points 2 um apart, wherever a strap's full width
@@ -425,7 +426,7 @@ and send no path beats, the monitor holds ``prb_req_valid`` and
 from outside, because reset clears the flags that qualify their contents and
 the monitor writes its own banks after reset.
 
-After reset, we bring up a slice in this order:
+After reset, a slice is brought up in this order:
 
 #. Raise ``rst_n``. Descriptors and configuration beats in the first three
    cycles are ignored, and ``cfg_in_ready`` is low in those cycles. The
@@ -502,28 +503,28 @@ after the clock tree, so their lengths differ from chain to chain.
    * - 6n to 6n+5 (n = 0 to 3)
      - lane n
      - north, above lane n
-     - 628, 623, 613, 654, 603, 636 (lane_final_07)
+     - 628, 623, 613, 654, 603, 636 (lane_final_08)
    * - 24 to 29
      - monitor
      - west
-     - 775, 734, 793, 773, 797, 739 (monitor_final_09)
+     - 775, 734, 793, 773, 797, 739 (monitor_final_11)
    * - 30 to 33
      - top
      - west
-     - 385, 321, 357, 359 (slice_final_11)
+     - 386, 341, 355, 340 (slice_final_13)
    * - ``scan_en``
      - every chain
      - west
      -
 
 The chains hold 21,061 flops, 3,757 in each lane, 4,611 in the monitor and
-1,422 in the top. The longest chain, 789 flops on bit 27, is within the
+1,422 in the top. The longest chain, 797 flops on bit 28, is within the
 specification's limit of 800. A chain shifts from each flop's inverted
 output (QN) into the next flop's scan input through buffers only, and the
 top adds only buffers between the slice's scan pins and the partitions', so
 a chain with an odd number of flops returns its data inverted. These are
 bits 6n+1, 6n+2 and 6n+4 of every lane, bits 24 and 26 to 29 of the monitor
-and bits 30 and 33 of the top. The hand-off netlist gives the order of every
+and bits 31 and 32 of the top. The hand-off netlist gives the order of every
 chain.
 
 ``scan_en`` is buffered from its pin to every scan flop and to the test
@@ -592,8 +593,8 @@ pins, and one SPEF serves every timing corner, because the kit's extraction
 rules hold one corner.
 
 ``make handoff`` built and read back every view of the layouts above in the
-clean checkout of commit 3ccd632 (runs/handoff_05.rst), and those of
-release 1.0 in its own clean checkout (runs/handoff_03.rst).
+clean clone of release 1.1, commit 6714baa (runs/handoff_06.rst), and those
+of release 1.0 in its own clean checkout (runs/handoff_03.rst).
 
 Estimates and open items
 ------------------------
@@ -618,7 +619,9 @@ Not done yet:
 
 * the slice's IR check on the chip's bump map, for each offset of the 16
   copies to the bump grid,
-* timing of a mirrored copy,
-* the clock slew on the slice's output-clock leaves, 85.5 ps at SS on 7 pins
-  against the project's 60 ps (signoff/pending, runs/slice_clock_slew_01.rst);
-  sign-off, which holds clock pins to the Liberty limit of 320 ps, passes.
+* timing of a mirrored copy.
+
+The slice's clock slew, 85.5 ps at SS in release 1.0, is 50.5 ps in release
+1.1 against the project's 60 ps (runs/slice_clock_slew_01.rst,
+runs/signoff_clean_05.rst). The slice's port registers lie up to +29.0 ps
+from the mean of all flops at SS, against 30 ps (runs/slice_recovery_01.rst).

@@ -32,15 +32,15 @@ alb_monitor,wire_length_um,137667
 alb_slice,bench_dead_path_us,7.277
 alb_slice,bench_decision_rate_gps,4.7638
 alb_slice,bench_latency_cycles,7
-alb_slice,cell_area_um2,999.24
+alb_slice,cell_area_um2,1011.33
 alb_slice,core_area_um2,71914.1
 alb_slice,die_area_um2,72212.3
 alb_slice,excepted_endpoints,0
 alb_slice,exceptions,1
-alb_slice,hold_slack_ns,0.008604
+alb_slice,hold_slack_ns,0.010545
 alb_slice,period_ns,0.833
-alb_slice,power_mw,180.087
-alb_slice,setup_slack_ns,0.019344
+alb_slice,power_mw,175.073
+alb_slice,setup_slack_ns,0.025571
 alb_slice,synth_cells,4675
 alb_slice,timed_endpoints,9012
-alb_slice,wire_length_um,72875.4
+alb_slice,wire_length_um,73570.9
