@@ -19,7 +19,7 @@ register-bus end point's reset, and finding 19 the bench's own model.
 Findings 20 and 21 come from the review of finding 17's change, which worked
 cases from the requirements and the plan alone. Findings 22 to 24 come from
 the signed-off layouts: flat timing's margin, the hold-buffer counts and the
-power. Later changes to the
+power; finding 25 from the slice's clock arrivals at each stage of its flow. Later changes to the
 architecture get the same review.
 
 Sections named in the table are those of the Kaposvar-ALB slice
@@ -315,7 +315,7 @@ Findings
        measured figures as hold and setup uncertainty at each partition's
        clock pin (lane 14 / 18 ps, monitor 13 / 23 ps).
      - Flat timing, both modes (runs/hold_recovery_01.rst)
-     - fixed in a build, not yet in signed-off layouts: flat hold +3.0 ps
+     - fixed in release 1.1 (last sentence). Before it: flat hold +3.0 ps
        at FF (slice_final_11), on ``prb_req_ready`` into the monitor, whose
        pin feeds both a setup-critical and a hold-critical register inside
        it; the hold offsets alone gave +8.0 ps and flat setup -1.3 ps
@@ -323,7 +323,9 @@ Findings
        of that port, measured in flat timing (scripts/min_input_budget.tcl,
        doc/budgets.rst), -20 ps. slice_final_12 reads flat hold +8.9 ps and
        flat setup +14.1 ps, but did not sign off for other reasons
-       (runs/power_recovery_01.rst).
+       (runs/power_recovery_01.rst). Fixed in release 1.1
+       (slice_final_13, runs/signoff_clean_05.rst): flat hold +7.3 ps
+       at FF and flat setup +14.7 ps at SS, both modes.
    * - 23
      - The layouts of runs/signoff_clean_04.rst carried 838, 949 and 2,066
        hold buffers (lane, monitor, top), the top's for about 4,600 cells of
@@ -339,7 +341,9 @@ Findings
        unchanged.
      - Hold buffers by class (scripts/hold_classes.tcl), runs/hold_recovery_01.rst
      - fixed: lane 838, monitor 425 (monitor_final_09), top 796
-       (slice_final_11)
+       (slice_final_11). Release 1.1 (runs/signoff_clean_05.rst): lane 843
+       (lane_final_08, 5 over the round's bound, the cost of finding 24's
+       fix), monitor 412 (monitor_final_11), top 854 (slice_final_13)
    * - 24
      - Sign-off power of slice_final_11 rose to 180.09 mW from 179.92 while
        its hold buffers fell. The clock drew 4.80 mW in each lane, 4.35 mW
@@ -355,10 +359,30 @@ Findings
        863 hold buffers against 687.
      - Power by class (scripts/power_classes.py), trials at the tree step,
        runs/power_recovery_01.rst
-     - open: the build of 25b269b reads lane 36.63 mW, monitor 24.49 mW and
-       slice 175.04 mW, but its slice and monitor did not sign off
-       (monitor_final_10's band budgets, since corrected; monitor_final_11
-       signs off at 24.49 mW); the lane's hold buffers rose from 838 to 843
+     - fixed in release 1.1 (runs/signoff_clean_05.rst): lane 36.63 mW,
+       monitor 24.49 mW, slice 175.07 mW, every level SIGNOFF PASS;
+       the lane's hold buffers rose from 838 to 843 and the monitor's
+       setup fell to +21.8 ps, both listed as open
+   * - 25
+     - The slice's tree step balanced the partitions 2 ps before the top
+       registers' mean in its placement estimate, but extraction put the
+       lanes 10.9 ps later against the top's registers (slice_final_12), and
+       global route's estimate 19.3 ps earlier than extraction. Paths from
+       the slice's inputs into the lanes lost hold after routing (the routed
+       ECO mended 237 endpoints there, 1,044 top hold buffers), and the
+       monitor's outputs lost setup against their reference register
+       (sign-off setup +13.0 ps, through BUFx2 output port buffers).
+     - medium
+     - scripts/clock_estimate.tcl measures the top registers' mean and each
+       partition's clock pin at the tree step, global route and on the final
+       layout. The partitions are aimed 12 ps before the top registers'
+       mean, output ports get BUFx4 buffers of their own, and the lanes'
+       hold offset follows lane_final_08's views (12 ps).
+     - Four slice trials on the signed-off partitions,
+       runs/slice_recovery_01.rst
+     - fixed in release 1.1 (slice_final_13): top hold buffers 854, sign-off
+       setup +25.6 ps and hold +10.5 ps; the port registers lie up
+       to +29.0 ps from the mean of all flops at SS, against 30 ps
 
 Numbers rechecked
 -----------------

@@ -1,15 +1,18 @@
 Kaposvar-ALB release notes
 ==========================
 
-Release 1.1 (not yet made)
---------------------------
+Release 1.1
+-----------
 
-Release 1.1 is to be one ``make signoff`` and one ``make handoff`` in a clean
-checkout of its commit, with an empty build folder and an empty HOME, and
-``signoff run --release`` on every level. That run has not been made; this
-section gives what changed since 1.0 and the state of the layouts built so
-far, in a clean clone that followed main (runs/signoff_clean_04.rst,
-runs/hold_recovery_01.rst).
+Release 1.1 is commit 6714baa. Its layouts were built in a fresh clone with
+an empty build folder and an empty HOME (runs/signoff_clean_05.rst): the
+partitions' views with ``make -j2 lane-views monitor-views`` at bc8acc2,
+whose partitions' inputs are those of 6714baa, then, after a fast-forward to
+6714baa, ``make signoff SIGNOFF_ARGS=--record``, which kept every partition
+stage on its content hash and built and signed off the slice, and
+``make handoff``. ``signoff run --release`` then ran on every level in the
+clone. The release's documents and run records came in the commits after
+it; they change no RTL, constraints or flow.
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -29,57 +32,68 @@ What changed since 1.0
   view-against-flat hold and setup offset at its clock pin; hold repair
   before routing aims lower, and the routed ECO mends the endpoints that
   routing takes under the target on extracted parasitics.
-- Power recovery (runs/power_recovery_01.rst), in the flow at head but in
-  no signed-off layout yet: the partitions' trees without the tree
-  builder's dummy loads, the monitor's clock slew repair split at BUFx12,
-  and the monitor's ``prb_req_ready`` with a -20 ps minimum input budget
-  measured in flat timing (doc/budgets.rst).
+- Power recovery (runs/power_recovery_01.rst): the partitions' trees
+  without the tree builder's dummy loads, the monitor's clock slew repair
+  split at BUFx12, and the monitor's ``prb_req_ready`` with a -20 ps
+  minimum input budget measured in flat timing (doc/budgets.rst).
+- Slice recovery (runs/slice_recovery_01.rst): the partitions aimed 12 ps
+  before the top registers' mean, since extraction puts the lanes about
+  11 ps later than the tree step's estimate; BUFx4 output port buffers; the
+  lanes' hold offset at 12 ps.
 
-State of the layouts
-~~~~~~~~~~~~~~~~~~~~
+Verdicts
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Layout
-     - Sign-off
+     - ``make signoff`` (--record)
+     - ``signoff run --release``
      - Hold buffers
+     - Power (mW)
    * - ``alb_lane``
-     - lane_final_07 (rebuilt byte for byte)
+     - lane_final_08
      - SIGNOFF PASS, 27 checks passed
-     - 838
+     - SIGNOFF PASS, 28 checks passed
+     - 843 (838 in 1.0)
+     - 36.63 (37.63 in lane_final_07)
    * - ``alb_monitor``
-     - monitor_final_09
+     - monitor_final_11
      - SIGNOFF PASS, 27 checks passed
-     - 425 (949 in monitor_final_08)
+     - SIGNOFF PASS, 28 checks passed
+     - 412 (949 in monitor_final_08)
+     - 24.49 (25.48 in monitor_final_09)
    * - ``alb_slice``
-     - slice_final_11
+     - slice_final_13
      - SIGNOFF PASS, 28 checks passed (DRC and levels included)
-     - 796 (2,066 in slice_final_09)
+     - SIGNOFF PASS, 29 checks passed (DRC, levels and record included)
+     - 854 top (2,066 in slice_final_09)
+     - 175.07 mW (179.92 in slice_final_09)
 
-Every own check passes at every level. Flat timing passes in both modes:
-setup +19.1 ps at SS, hold +3.0 ps at FF.
+Every own check passes at every level (floorplan, channels, clock tree,
+scan shift). Flat timing passes in both modes: setup +14.7 ps at SS,
+hold +7.3 ps at FF. ``make handoff`` wrote and read back every view (runs/handoff_06.rst).
 
 Open items
 ~~~~~~~~~~
 
-- The release run itself (above).
-- Flat hold at FF is +3.0 ps against the 5.0 ps target, on ``prb_req_ready``
-  into the monitor, whose pin feeds a setup-critical and a hold-critical
-  register; two attempts are recorded in these layouts, and the third, a
-  minimum budget inside the monitor, gave +8.9 ps in slice_final_12, which
-  is not signed off (review finding 22).
+- The release was built in two commands across a fast-forward that changed
+  no partition input, not by one ``make signoff`` from an empty build folder
+  at 6714baa (runs/signoff_clean_05.rst).
+- The lane's hold buffers, 843 against 838, and the monitor's sign-off
+  setup, +21.8 ps against +23.6 ps: the costs of the power recovery, with
+  one attempt each.
+- The slice's port registers lie up to +29.0 ps from the mean of all flops
+  at SS, against the clock check's 30 ps.
 - The monitor's band inputs keep a 0 ps minimum budget, since sign-off
-  allows none above 0 ps.
-- The head's flow has not yet built a slice that signs off: in its one
-  build (slice_final_12) sign-off setup was +13.0 ps, the top took 1,044
-  hold buffers and the lane 843, while power fell to 175.04 mW and flat
-  hold rose to +8.9 ps (runs/power_recovery_01.rst).
+  allows none above 0 ps; ``cfg_in_data`` takes 220 of the top's hold
+  buffers against its 0 ps budget, which is the chip's interface.
 - The rest of release 1.0's weaknesses below, except monitor mutant 102,
-  which a later check kills (runs/mutant_102_01.rst), and the top's scan
-  paths, which now take 144 of its 796 hold buffers instead of most of
-  them.
+  which a later check kills (runs/mutant_102_01.rst), and the thin flat
+  hold margin and the hold-buffer counts, which this release recovers
+  (review findings 22, 23 and 25).
 
 Release 1.0
 -----------

@@ -104,3 +104,5 @@ slice_trial_13,alb_slice,final (trial: BUFx4 output port buffers and the lanes' 
 slice_trial_14,alb_slice,final (as slice_trial_13 with the partitions aimed 12 ps before the top registers' mean; 656/737/854 hold buffers; flat setup +14.7 ps hold +7.3 ps; clock check port registers +29.0 ps of 30; sign-off timing groups only),23.7,0.0,9.1,0,,55763,25.6,10.7,1428.4,10.5
 slice_trial_15,alb_slice,final (as slice_trial_14 without hold repair at global route; 656/656/935 hold buffers; sign-off timing groups only; dropped),23.0,0.0,9.0,0,,55771,26.5,10.6,1417.9,10.6
 slice_trial_16,alb_slice,final (as slice_trial_13 with the partitions aimed 8 ps early; 706/774/892 hold buffers; hold +1.0 ps at sign-off on cfg_in_last; sign-off timing groups only; dropped),24.7,0.0,0.2,0,,55765,26.9,1.0,1420.4,1.0
+slice_grt_13,alb_slice,global route (release 1.1 at 6714baa on lane_final_08 and monitor_final_11 views; partitions aimed 12 ps early; 737 hold buffers),0.7,0.0,12.0,0,,55745,,,,
+slice_final_13,alb_slice,final (release 1.1 at 6714baa: routed ECO mended 117 endpoints; 854 hold buffers; SIGNOFF PASS 28 and 29 with --release; own checks pass: clock slew 50.5 ps and port registers +29.0 ps of 30; power 175.07 mW; flat setup +14.7 ps hold +7.3 ps),23.7,0.0,9.1,0,0,55763,25.6,10.7,1428.4,10.5

@@ -10,69 +10,48 @@ the configuration packets, the register bus and the metric broadcast. The
 specification is doc/spec.rst and the ports and registers are in
 doc/interface.rst.
 
-![Slice after routing (slice_final_11)](runs/slice_final.png)
+![Slice after routing (slice_final_13)](runs/slice_final.png)
 
 ## Current state
 
-This round recovered hold buffers with the RTL, the testbench and the lane's
-constraints unchanged (runs/hold_recovery_01.rst). The layouts were built in
-the clean clone of runs/signoff_clean_04.rst, which followed main, each
-stage at the commit that last changed its inputs:
+Release 1.1 is commit 6714baa (doc/release_notes.rst). Its layouts were built
+in a clean clone with an empty build folder and an empty HOME
+(runs/signoff_clean_05.rst): lane_final_08, monitor_final_11 and
+slice_final_13. Every level ends in SIGNOFF PASS with `--release`, every own
+check passes, and flat timing passes in both modes (figures below).
 
-- the lane's ECO ran again after its script changed and gave lane_final_07
-  byte for byte, with its 838 hold buffers;
-- monitor_final_09: the clock gates moved from the tree builder's own gate
-  tree onto the registers' tree, and hold is repaired to 10 ps before
-  routing and mended on extracted parasitics after it. 949 hold buffers
-  became 425;
-- slice_final_11: the slice's flow adds each partition's measured
-  view-against-flat offset to the hold and setup uncertainty at that
-  partition's clock pin, repairs to 12 ps and mends under 10 ps on extracted
-  parasitics. The top's 2,066 hold buffers became 796.
+This round (runs/slice_recovery_01.rst) built the slice on the partitions of
+the power recovery (runs/power_recovery_01.rst), whose trees carry no dummy
+loads. scripts/clock_estimate.tcl showed that extraction puts the lanes
+about 11 ps later against the top's registers than the tree step's estimate
+on which they are balanced, which cost hold at the lanes' inputs after
+routing and setup at the monitor's outputs. The partitions are now aimed
+12 ps before the top registers' mean, the output ports get BUFx4 buffers of
+their own, and the lanes' hold offset follows their new views (12 ps). Four
+slice trials are recorded, two of them dropped.
 
-Every level of that set ends in SIGNOFF PASS and every own check passes
-(figures below).
-Flat timing passes in both modes: setup +19.1 ps at SS (+12.6 before) and
-hold +3.0 ps at FF (+2.0 before). The flat hold target of +5.0 ps is missed;
-its path runs from `prb_req_ready` into the monitor, where one pin feeds
-both a setup-critical and a hold-critical register (What is open). Release
-1.1 is not made yet: it needs one `make signoff` and one `make handoff` in
-a clean checkout of its commit.
+## Releases
 
-A later round (runs/power_recovery_01.rst) measured the power by class and
-changed the flow at head: the partitions' trees are built without the tree
-builder's dummy loads, the monitor's clock slew repair splits its buffers at
-BUFx12 instead of making them BUFx24, and the monitor's `prb_req_ready` has
-a -20 ps minimum input budget measured in flat timing (doc/budgets.rst). One
-`make signoff` of 25b269b from an empty build folder (230 minutes) gave
-lane_final_08 (SIGNOFF PASS, 36.63 mW against 37.63), monitor_final_10
-(24.49 mW, but SIGNOFF FAIL on sdc: its band inputs had a +20 ps minimum
-delay, which sign-off does not allow, since corrected) and slice_final_12
-(175.04 mW against 180.09; flat hold +8.9 ps and flat setup +14.1 ps, but
-sign-off setup +13.0 ps and 1,044 top hold buffers). That build is not the
-signed-off set, and the head's flow has not yet built a slice that signs
-off. The monitor, built again at 4f325c3 with the band's budget at 0 ps
-(monitor_final_11), signs off: SIGNOFF PASS, 27 checks, every own check,
-412 hold buffers, 24.49 mW, setup +21.8 ps and hold +8.7 ps.
-runs/signoff.csv now holds the figures of lane_final_08 and
-monitor_final_11, which the head's flow builds, and slice_final_11's; the
-figures in the tables below are those of the signed-off set of the last
-round unless the second table names the new build.
+- Release 1.1 is commit 6714baa, built in a clean clone as
+  runs/signoff_clean_05.rst describes (the partitions' views first at
+  bc8acc2, whose partitions' inputs are the same, then `make signoff` and
+  `make handoff` at 6714baa). Its layouts are lane_final_08,
+  monitor_final_11 and slice_final_13.
+- Release 1.0 is commit cb0c954: one `make signoff` and one `make handoff`
+  in a clean checkout of it rebuilt every level from its RTL
+  (runs/signoff_clean_02.rst). Its layouts are lane_final_07,
+  monitor_final_07 and slice_final_07. It gave SIGNOFF PASS with
+  `--release` at every level, and two own checks failed in it: the
+  monitor's starting utilization and the slice's clock slew.
 
-## Release 1.0
-
-Release 1.0 is commit cb0c954: one `make signoff` and one
-`make handoff` in a clean checkout of it rebuilt every level from its RTL
-(runs/signoff_clean_02.rst). Its layouts are lane_final_07, monitor_final_07
-and slice_final_07, and its release notes are doc/release_notes.rst. It
-gave SIGNOFF PASS with `--release` at every level, and two own checks failed
-in it: the monitor's starting utilization and the slice's clock slew.
+Both are described in doc/release_notes.rst.
 
 ## Targets and results
 
-Figures come from this round's layouts, lane_final_07, monitor_final_09 and
-slice_final_11 (runs/hold_recovery_01.rst; recorded by their sign-off in
-runs/signoff.csv up to d40b9cc), unless a run is named. Function figures are unchanged.
+Figures come from release 1.1's layouts, lane_final_08, monitor_final_11
+and slice_final_13, as their sign-off recorded them in runs/signoff.csv
+(runs/signoff_clean_05.rst), unless a run is named. Function figures are
+unchanged since the RTL froze.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -81,50 +60,35 @@ runs/signoff.csv up to d40b9cc), unless a run is named. Function figures are unc
 | Dead path after the probe timeout | 8.0 us or less | 7.277 us (worst case 7.93 us by derivation) | bench, dead_line; review finding 17 |
 | Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 90%; slice 96.7%, 100% | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | every level passes | signoff coverage |
-| Setup at SS, 833 ps | 0 ps | lane +27.6 ps, monitor +24.0 ps, slice +19.3 ps; flat +19.1 ps | signoff slack; scripts/flat_timing.tcl |
-| Hold at FF | 0 ps | lane +10.0 ps, monitor +8.2 ps, slice +8.6 ps; flat +3.0 ps | signoff slack; scripts/flat_timing.tcl |
-| Slew | 320 ps (Liberty) | worst 271.3 ps (lane), 255.4 ps (monitor), 316.1 ps (slice) at SS | signoff electrical; flow's final report |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.25%, monitor 0.24%, slice 1.09% | signoff ir |
-| Power (SRAMs at 4 and 5 mW) | none | lane 37.6 mW, monitor 25.5 mW, slice 180.1 mW | signoff power |
+| Setup at SS, 833 ps | 0 ps | lane +31.1 ps, monitor +21.8 ps, slice +25.6 ps; flat +14.7 ps | signoff slack; scripts/flat_timing.tcl |
+| Hold at FF | 0 ps | lane +11.3 ps, monitor +8.7 ps, slice +10.5 ps; flat +7.3 ps | signoff slack; scripts/flat_timing.tcl |
+| Slew | 320 ps (Liberty) | worst 284.7 ps (lane), 255.6 ps (monitor), 277.3 ps (slice) at SS | flow's final report |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.25%, monitor 0.24%, slice 1.05% | signoff ir |
+| Power (SRAMs at 4 and 5 mW) | none | lane 36.63 mW, monitor 24.49 mW, slice 175.07 mW | signoff power |
 | Die area | lane 11,044, monitor 10,861, slice 72,511 um2 | 10,972.7, 10,860.9, 72,212.3 um2 | signoff goals |
-| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 50.0 ps, slice 51.1 ps (SS) | scripts/clock_tree_check.tcl |
-| Port-register skew | 30 ps (own check) | lane +19.4 ps, monitor -15.6 ps, slice -19.8 ps (SS) | scripts/clock_tree_check.tcl |
-| SLVT share | 25% of cells | lane 16.2%, monitor 12.4%, top 3.8% | check_floorplan |
-| Scan chains | 800 flops or less | lane 603 to 654, monitor 734 to 797, top 321 to 385 | check_floorplan, scan_shift |
+| Clock slew, every pin, every corner | 60 ps (own check) | lane 50.5 ps, monitor 48.8 ps, slice 50.5 ps (SS) | scripts/clock_tree_check.tcl |
+| Port-register skew | 30 ps (own check) | lane +23.4 ps, monitor +12.5 ps, slice +29.0 ps (SS) | scripts/clock_tree_check.tcl |
+| SLVT share | 25% of cells | lane 16.2%, monitor 11.9%, top 3.8% | check_floorplan |
+| Scan chains | 800 flops or less | lane 603 to 654, monitor 734 to 797, top 340 to 386 | check_floorplan, scan_shift |
 | Channels | 10 um or less | lanes 9.987 um apart, band 9.878 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 56.3% | check_floorplan |
-| Hold buffers | none | lane 838, monitor 425, top 796 | flow summaries (runs/slice_final_summary.txt; the lane's and monitor's summaries are now lane_final_08's and monitor_final_11's) |
+| Hold buffers | none | lane 843, monitor 412, top 854 | flow summaries (runs/*_final_summary.txt) |
 
-This round's own targets (runs/hold_recovery_01.rst), against
-runs/signoff_clean_04.rst:
+The hold recovery's own targets, against runs/signoff_clean_04.rst, as
+release 1.1 meets them (runs/hold_recovery_01.rst,
+runs/power_recovery_01.rst, runs/slice_recovery_01.rst):
 
-| Figure | Before | Target | Now | Met |
+| Figure | Before (signoff_clean_04) | Target | Release 1.1 | Met |
 |---|---|---|---|---|
-| Flat hold at FF, both modes | +2.0 ps | +5.0 ps or more | +3.0 ps | no (two attempts; What is open) |
-| Top hold buffers | 2,066 | 1,000 or fewer | 796 | yes |
-| Monitor hold buffers | 949 | 500 or fewer | 425 | yes |
-| Lane hold buffers | 838 | no more | 838 | yes |
-| Flat setup at SS | +12.6 ps | +10.0 ps or more | +19.1 ps | yes |
-| Sign-off setup / hold, lane | +27.6 / +10.0 ps | positive, down 5 ps at most | +27.6 / +10.0 ps | yes |
-| Sign-off setup / hold, monitor | +28.6 / +6.8 ps | positive, down 5 ps at most | +24.0 / +8.2 ps | yes |
-| Sign-off setup / hold, slice | +24.2 / +13.2 ps | positive, down 5 ps at most | +19.3 / +8.6 ps | yes |
-| Power, lane / monitor / slice | 37.6 / 25.47 / 179.9 mW | the slice's falls | 37.6 / 25.48 / 180.1 mW | no (one attempt) |
-
-The build of 25b269b (runs/power_recovery_01.rst: lane_final_08,
-monitor_final_10, slice_final_12), against the same targets. Its monitor and
-slice did not sign off, so it is no result of record:
-
-| Figure | Target | Build of 25b269b | Met in that build |
-|---|---|---|---|
-| Flat hold at FF, both modes | +5.0 ps or more | +8.9 ps (inside the monitor, scan path) | yes |
-| Top hold buffers | 1,000 or fewer | 1,044 | no |
-| Monitor hold buffers | 500 or fewer | 393 | yes |
-| Lane hold buffers | 838 or fewer | 843 | no |
-| Flat setup at SS | +10.0 ps or more | +14.1 ps | yes |
-| Sign-off setup / hold, lane | 22.6 / 5.0 ps or more | +31.1 / +11.3 ps | yes |
-| Sign-off setup / hold, monitor | 23.6 / 1.8 ps or more | +22.3 / +8.9 ps (SIGNOFF FAIL on sdc); monitor_final_11 +21.8 / +8.7 ps (SIGNOFF PASS) | no |
-| Sign-off setup / hold, slice | 19.2 / 8.2 ps or more | +13.0 / +9.5 ps | no |
-| Power, lane / monitor / slice | the slice's falls | 36.63 / 24.49 / 175.04 mW | yes |
+| Flat hold at FF, both modes | +2.0 ps | +5.0 ps or more | +7.3 ps | yes |
+| Top hold buffers | 2,066 | 1,000 or fewer | 854 | yes |
+| Monitor hold buffers | 949 | 500 or fewer | 412 | yes |
+| Lane hold buffers | 838 | no more | 843 | no (What is open) |
+| Flat setup at SS | +12.6 ps | +10.0 ps or more | +14.7 ps | yes |
+| Sign-off setup / hold, lane | +27.6 / +10.0 ps | positive, down 5 ps at most | +31.1 / +11.3 ps | yes |
+| Sign-off setup / hold, monitor | +28.6 / +6.8 ps | positive, down 5 ps at most | +21.8 / +8.7 ps | no: setup 1.8 ps under (What is open) |
+| Sign-off setup / hold, slice | +24.2 / +13.2 ps | positive, down 5 ps at most | +25.6 ps / +10.5 ps | yes |
+| Power, lane / monitor / slice | 37.6 / 25.5 / 179.9 mW | each given; the slice's falls | 36.63 / 24.49 / 175.07 mW | yes |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
@@ -167,6 +131,25 @@ with it, and its constraints are frozen. The monitor's scan pins moved from
 the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 
 ## What this round closed
+
+- Slice recovery (runs/slice_recovery_01.rst): scripts/clock_estimate.tcl
+  showed that extraction puts the lanes about 11 ps later against the top's
+  registers than the tree step's estimate, on which the partitions are
+  balanced. The partitions are now aimed 12 ps before the top registers'
+  mean, output ports get BUFx4 buffers of their own
+  (flow/lib/output_buffers.tcl), and the lanes' hold offset is 12 ps as
+  their new views measure. On the same partitions the top's hold buffers
+  went from 1,044 to 854 and the slice's sign-off setup from +13.0 to
+  +25.6 ps. Two of four trials were dropped and are recorded with their
+  figures.
+- Power recovery (runs/power_recovery_01.rst): power measured by class
+  (scripts/power_classes.py); the partitions' trees without the tree
+  builder's dummy loads and the monitor's slew repair split at BUFx12; the
+  monitor's `prb_req_ready` with a -20 ps minimum budget measured in flat
+  timing (scripts/min_input_budget.tcl, doc/budgets.rst), which took that
+  port's flat hold path from +3.0 to +38.3 ps (slice_final_12). Flat hold
+  in release 1.1 is +7.3 ps, on a lane's descriptor input.
+- Release 1.1 (runs/signoff_clean_05.rst, doc/release_notes.rst).
 
 - Hold recovery (runs/hold_recovery_01.rst): the hold buffers were classed
   again on the signed-off layouts and each large class traced to its cause.
@@ -251,34 +234,34 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 
 ## What is open
 
-- Release 1.1: one `make signoff` and one `make handoff` in a clean
-  checkout of its commit, and `signoff run --release` on every level, have
-  not been run on layouts that sign off.
-- The head's flow has not built a slice that signs off. In the build of
-  25b269b (runs/power_recovery_01.rst) the slice's setup fell to +13.0 ps
-  (its output reference register clocked 6.3 ps earlier), the routed ECO
-  mended 257 endpoints at the lanes' inputs (the lanes' new views read 10.8
-  to 12.4 ps better than flat timing there, against the 14 ps that the
-  slice's flow assumes), the top took 1,044 hold buffers and the lane 843.
-  monitor_final_11, with the corrected band budget, signs off, but its
-  setup (+21.8 ps) is under the round's 23.6 ps; the slice must be built on
-  its views. A trial with the lanes' hold offset at 12 ps gave 992 top hold
-  buffers, but the ECO's 270 endpoints at the lanes' inputs remain, and
-  their cause is not found.
-- Flat hold at FF: +3.0 ps in the signed-off set (slice_final_11), on
-  `prb_req_ready` into the monitor's `issue_valid`, whose pin also feeds a
-  slow path. The third attempt, the monitor's -20 ps minimum budget on that
-  port, gave +8.9 ps in slice_final_12, which is not signed off.
+- Release 1.1 was built in two steps in its clean clone: the partitions'
+  views at bc8acc2, then `make signoff` at 6714baa, which kept every
+  partition stage on its unchanged inputs (runs/signoff_clean_05.rst). A
+  single `make signoff` from an empty build folder at the release commit
+  has not been run; the last one, of 25b269b with the same partitions, took
+  230 minutes.
+- Lane hold buffers: 843 against 838 at most. The partitions' trees without
+  dummy loads saved 1.0 mW a lane but took 5 more hold buffers (786 at the
+  tree step, 26 at global route, 31 in the routed ECO). One attempt; no
+  other was tried, since it needs the lane, and with it the slice, rebuilt.
+- Monitor sign-off setup: +21.8 ps against +23.6 ps at the least
+  (+28.6 ps less 5). Its worst paths run from the banks' `pending_data`
+  registers into the SRAMs and fell with the monitor's power fixes. No
+  attempt was made on it in this round.
+- The slice's port registers lie up to +29.0 ps from the mean of all flops
+  at SS, against the clock check's 30 ps: the cost of aiming the
+  partitions 12 ps early. Aimed 8 ps early they had 9 ps more room, but an
+  input hold path fell to +1.0 ps (slice_trial_16).
+- The slice's input hold at the lanes and the decoder rests on the one top
+  register that the ports' budgets count from (the register nearest the
+  mean at every corner), and moves with it; `cfg_in_data` takes 220 of the
+  top's 854 hold buffers against that port's 0 ps minimum budget, which is
+  the chip's interface.
 - The monitor's band inputs, driven by top registers, arrive 23.6 ps after
   its mean clock arrival or later in flat timing, but keep their 0 ps
   minimum budget: sign-off holds minimum input delays at 0 ps or less.
-- The decoder's input registers sit at the late end of the top's tree, and
-  `cfg_in_data` takes 363 of the top's 796 hold buffers, mostly for the
-  derates on both clock paths against the port's 0 ps minimum budget, which
-  is the chip's interface. Feeding late leaf groups one buffer up spread the
-  tree and was dropped.
 - The monitor's registers behind its clock gates still hang two buffer
-  levels under the gate, and its setup fell from +28.6 to +24.0 ps.
+  levels under the gate.
 - After a pass in which many paths die, probe replies wait up to about a pass
   in the bank's queue (review finding 21); the bench's own 200-cycle check on
   untaken replies would trip in such a run.
