@@ -196,10 +196,11 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
   (runs/monitor_final_07.rst).
 - The slice's port-register skew: release 1.0's tree step aimed the
   partitions 10 ps before the top registers' mean, which took the skew from
-  -32.4 to +17.1 ps (runs/slice_balance_01.rst). Since slice_final_08 the
-  aim is 2 ps before it, reached within about 1 ps by sized delay buffers,
-  and the port registers lie within +18.6 ps of the mean flop arrival
-  (runs/slice_clock_slew_01.rst).
+  -32.4 to +17.1 ps (runs/slice_balance_01.rst). From slice_final_08 to
+  slice_final_12 the aim was 2 ps before it, reached within about 1 ps by
+  sized delay buffers, and the port registers lay within +18.6 ps of the
+  mean flop arrival (runs/slice_clock_slew_01.rst); since slice_final_13 it
+  is 12 ps (runs/slice_recovery_01.rst).
 - `make handoff` builds every hand-off view from the final databases and
   reads each back (runs/handoff_01.rst), and it ran in the clean checkout of
   release 1.0 (runs/handoff_03.rst). doc/integration.rst gives the outlines,
