@@ -43,7 +43,7 @@ export SCAN_CHAIN_LIMIT = 800
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 
-# FINAL VT SWAP
+# FINAL VT SWAP (the partitions take 25 ps, flow/lib/partition.mk)
 # Setup slack wanted on extracted parasitics in the functional mode, in ps
 export VT_ECO_MARGIN = 10
 

@@ -133,8 +133,9 @@ main() {
     eco)
       previous=route
       variables="SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS OR_SEED ECO_SPLIT_MARGIN ECO_SPLIT_BUFFER
-        ECO_HOLD_TARGET ECO_HOLD_BUFFER ECO_HOLD_STEP ECO_HOLD_SETUP_COST"
-      files="$flow_dir/lib/eco_timing.tcl $flow_dir/lib/eco_extract.tcl $flow_dir/lib/common.tcl"
+        ECO_HOLD_TARGET ECO_HOLD_BUFFER ECO_HOLD_STEP ECO_HOLD_SETUP_COST ECO_HOLD_RECOVER_MARGIN
+        ECO_KEEP_HOLD_BUFFERS"
+      files="$flow_dir/lib/eco_timing.tcl $flow_dir/lib/eco_extract.tcl $flow_dir/lib/hold_recover.tcl $flow_dir/lib/common.tcl"
       targets="run RUN_SCRIPT=$flow_dir/lib/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco"
       result=$results/5_route.odb
       ;;
@@ -161,12 +162,20 @@ main() {
       result=$results/6_final.gds
       ;;
     grt_report|final_report)
-      previous=${stage%_report}
+      report_stage=${stage%_report}
+      previous=$report_stage
+      # The final report reads the database as the VT swap left it, so it
+      # follows the last stage that writes it. Following final, it was kept
+      # when only the swap's margin had changed (a lane trial's report read
+      # +12.7 ps of setup where the swapped database had +31.7).
+      if [ "$stage" = final_report ]; then
+        previous=gds
+      fi
       variables=""
       files="$flow_dir/lib/stage_report.tcl $flow_dir/lib/common.tcl"
-      targets="run RUN_SCRIPT=$flow_dir/lib/stage_report.tcl RUN_LOG_NAME_STEM=${previous}_report
-        REPORT_STAGE=$previous"
-      result=$work/reports/asap7/$level/base/$previous/summary.rpt
+      targets="run RUN_SCRIPT=$flow_dir/lib/stage_report.tcl RUN_LOG_NAME_STEM=${report_stage}_report
+        REPORT_STAGE=$report_stage"
+      result=$work/reports/asap7/$level/base/$report_stage/summary.rpt
       ;;
     *)
       echo "stage.sh: unknown stage $stage" >&2

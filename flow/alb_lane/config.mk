@@ -28,3 +28,14 @@ export CLOCK_PORT_STEP = 40
 # after the register-bus change, its 256 data inputs took most of the tree
 # step's 2,067 hold buffers (runs/hold_classes_01.rst).
 export SRAM_CLOCK_WITH_GATES = u_metrics.u_table.u_macro
+
+# HOLD BUFFERS IN SURPLUS
+# The routed ECO takes out hold buffers that routing left with 18 ps or more
+# of hold slack beyond their own delay on the extracted parasitics
+# (flow/lib/hold_recover.tcl): 15 ps of the level's HOLD_SLACK_MARGIN and 3 ps
+# for the difference between extraction and the global-route estimate on
+# which the ECO's hold repair then runs. Only buffers off the port paths go.
+# The view still moves through the ECO's legalisation and routing: on
+# lane_final_08's routed database, 21 buffers went and the fast view's hold
+# arcs moved by -2.5 to +5.7 ps (runs/partition_recovery_01.rst).
+export ECO_HOLD_RECOVER_MARGIN = 18

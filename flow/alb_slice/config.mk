@@ -146,7 +146,13 @@ export TOP_CLOCK_BALANCE_AIM = -12
 # The lanes' hold offset fell from 14 to 12 ps with lane_final_08's views,
 # which read the descriptor pins 10.8 to 11.6 ps better than flat timing on
 # average and 12.4 ps at most (slice_final_12, runs/slice_recovery_01.rst).
-export TOP_PARTITION_HOLD_OFFSET = alb_lane 12 alb_monitor 13
+# The lane whose routed ECO takes out its surplus hold buffers has views that
+# read them 15.2 to 15.9 ps better on average and 16.5 ps at most, and the
+# monitor's probe inputs 15.7 ps at most (slice_trial_18, where flat hold
+# fell to +4.2 ps at a lane's descriptor input with 12 and 13 ps here); with
+# 16 ps for both, flat hold was +7.6 ps (slice_trial_19,
+# runs/partition_recovery_01.rst).
+export TOP_PARTITION_HOLD_OFFSET = alb_lane 16 alb_monitor 16
 export TOP_PARTITION_SETUP_OFFSET = alb_lane 18 alb_monitor 23
 export PRE_CTS_TCL  = $(FLOW_LIB)/top_clock.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/top_clock_done.tcl
@@ -162,6 +168,10 @@ export LEVEL_SDC    = $(REPO_DIR)/constraints/$(DESIGN_NAME).sdc
 # (runs/hold_recovery_01.rst).
 export HOLD_SLACK_MARGIN  = 12
 export ECO_HOLD_TARGET = 10
+# The routed ECO's slew and setup repairs leave the hold buffers alone: the
+# slice's input ports share hold buffers between short and long paths
+# (flow/lib/eco_timing.tcl)
+export ECO_KEEP_HOLD_BUFFERS = 1
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

@@ -109,6 +109,19 @@ if {[info exists ::env(ECO_HOLD_TARGET)] && $::env(ECO_HOLD_TARGET) ne ""} {
     [llength $short_ends] $hold_target [llength $hold_fixes] $skipped]
 }
 
+# HOLD BUFFERS IN SURPLUS
+# Where ECO_HOLD_RECOVER_MARGIN is set (ps), hold buffers with that much slack
+# beyond their own delay on the extracted parasitics are candidates, taken out
+# after the repair below if the estimate agrees (flow/lib/hold_recover.tcl).
+source $::env(FLOW_LIB)/hold_recover.tcl
+set recover_candidates {}
+if {[info exists ::env(ECO_HOLD_RECOVER_MARGIN)] && $::env(ECO_HOLD_RECOVER_MARGIN) ne ""} {
+  set recover_margin $::env(ECO_HOLD_RECOVER_MARGIN)
+  set recover_candidates [hold_recover_candidates $recover_margin]
+  puts [format "eco: %d hold buffers with %.1f ps or more beyond their delay on the extracted parasitics" \
+    [llength $recover_candidates] $recover_margin]
+}
+
 proc finish {} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -116,7 +129,7 @@ proc finish {} {
 }
 
 if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && [dict size $near_nets] == 0 &&
-    ![llength $hold_fixes]} {
+    ![llength $hold_fixes] && ![llength $recover_candidates]} {
   puts "eco: timing met on the routed database, nothing to repair"
   finish
 }
@@ -138,6 +151,14 @@ set eco_setup_margin 25
 set eco_slew_margin 20
 remove_fillers
 global_route -start_incremental
+# The surplus hold buffers go first, judged on the extracted parasitics, so
+# that the repair below judges hold without them and puts back any that its
+# estimate finds short. Taken out once the estimate was made, they left the
+# resizer's parasitics inconsistent (EST-0104 at the next insert_buffer).
+set recovered {}
+if {[llength $recover_candidates]} {
+  set recovered [hold_recover_remove $recover_candidates $recover_margin]
+}
 estimate_parasitics -global_routing
 # Split the nets found near their slew limit above. The buffers go in inside
 # the incremental route, like the repair's own, so that their nets get global
@@ -242,10 +263,28 @@ foreach fix $hold_fixes {
 if {[llength $hold_fixes]} {
   puts "eco: $hold_cells hold cells in front of [llength $hold_fixes] endpoints"
 }
+# Where ECO_KEEP_HOLD_BUFFERS is 1, the hold buffers are kept from the slew
+# and setup repairs, which would otherwise swap them to a faster VT. In a
+# slice trial the setup repair took six RVT hold buffers on cfg_in_last to
+# SLVT for a setup path that shares them; the hold repair after it could not
+# mend u_decoder.in_last within setup, and sign-off read -2.3 ps of hold
+# there (runs/partition_recovery_01.rst).
+set kept_hold_buffers {}
+if {[info exists ::env(ECO_KEEP_HOLD_BUFFERS)] && $::env(ECO_KEEP_HOLD_BUFFERS) eq "1"} {
+  set kept_hold_buffers [concat [get_cells -quiet hold*] [get_cells -quiet eco_hold_*]]
+  if {![llength $kept_hold_buffers]} {
+    error "eco: ECO_KEEP_HOLD_BUFFERS is set and no hold buffer was found"
+  }
+  set_dont_touch $kept_hold_buffers
+  puts "eco: [llength $kept_hold_buffers] hold buffers kept from the slew and setup repairs"
+}
 set ::env(SLEW_MARGIN) $eco_slew_margin
 repair_design_helper
 set ::env(SETUP_SLACK_MARGIN) $eco_setup_margin
 repair_timing_helper -setup
+if {[llength $kept_hold_buffers]} {
+  unset_dont_touch $kept_hold_buffers
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
@@ -261,6 +300,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# Nets that lost a hold buffer keep their cells, so they are named here
+dict for {name net} $recovered {
+  dict set touched $name $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

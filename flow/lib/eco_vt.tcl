@@ -20,7 +20,14 @@ set margin [expr {$::env(VT_ECO_MARGIN) * 1.0}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Registers, latches and clock gates keep their VT. A faster register speeds
+# every hold path from it, and a clock gate's output is a clock. The first
+# monitor trial that swapped the launching register u_replies.ready_q took its
+# sign-off hold from +8.7 to +6.9 ps, on the paths from that register.
 proc slvt_twin {master_name} {
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master_name]} {
+    return ""
+  }
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master_name -> base]} {
     return ""
   }

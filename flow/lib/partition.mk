@@ -29,6 +29,23 @@ export LEVEL_SDC    = $(REPO_DIR)/constraints/$(DESIGN_NAME).sdc
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 
+# FINAL VT SWAP
+# Setup wanted on extracted parasitics before the VT swap (flow/lib/eco_vt.tcl),
+# 25 ps in the partitions against 10 at the slice: the partitions' sign-off
+# setup may fall no more than 5 ps under lane +27.6 and monitor +28.6 ps.
+# - monitor_final_11 read +21.8 ps at the clock gating check of a bank's
+#   clock gate from u_replies.ready_q, through RVT AND3x1 and OR3x1 cells of
+#   51 to 63 ps each: the gate hangs on the registers' tree about 100 ps ahead
+#   of its registers, so its enable has that much less of the cycle. On its
+#   routed database the swap took 14 cells to SLVT and sign-off setup to
+#   +29.2 ps, hold unchanged at +8.7 ps.
+# - The lane's routed ECO moves with any change before it: with the surplus
+#   hold buffers taken out, the nets from u_metrics.slot_full to the metric
+#   table's write data were routed again 21 ps slower and sign-off read
+#   +12.7 ps. The swap took 16 cells to SLVT and the flow's setup to +31.7 ps.
+# (runs/partition_recovery_01.rst)
+export VT_ECO_MARGIN = 25
+
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
