@@ -19,8 +19,9 @@ register-bus end point's reset, and finding 19 the bench's own model.
 Findings 20 and 21 come from the review of finding 17's change, which worked
 cases from the requirements and the plan alone. Findings 22 to 24 come from
 the signed-off layouts: flat timing's margin, the hold-buffer counts and the
-power; finding 25 from the slice's clock arrivals at each stage of its flow. Later changes to the
-architecture get the same review.
+power; finding 25 from the slice's clock arrivals at each stage of its flow;
+findings 26 and 27 from the trials on release 1.1's build. Later changes to
+the architecture get the same review.
 
 Sections named in the table are those of the Kaposvar-ALB slice
 specification. Bench runs are named as in the testbench. The status gives the result and the run that made it, or what has not been
@@ -343,7 +344,11 @@ Findings
      - fixed: lane 838, monitor 425 (monitor_final_09), top 796
        (slice_final_11). Release 1.1 (runs/signoff_clean_05.rst): lane 843
        (lane_final_08, 5 over the round's bound, the cost of finding 24's
-       fix), monitor 412 (monitor_final_11), top 854 (slice_final_13)
+       fix), monitor 412 (monitor_final_11), top 854 (slice_final_13).
+       At head, in no release yet: the lane's routed ECO takes out the
+       hold buffers that routing left in surplus (flow/lib/hold_recover.tcl),
+       lane 822 (lane_trial_09b), top 951 (slice_trial_19),
+       runs/partition_recovery_01.rst
    * - 24
      - Sign-off power of slice_final_11 rose to 180.09 mW from 179.92 while
        its hold buffers fell. The clock drew 4.80 mW in each lane, 4.35 mW
@@ -383,6 +388,42 @@ Findings
      - fixed in release 1.1 (slice_final_13): top hold buffers 854, sign-off
        setup +25.6 ps and hold +10.5 ps; the port registers lie up
        to +29.0 ps from the mean of all flops at SS, against 30 ps
+   * - 26
+     - The monitor's sign-off setup fell to +21.8 ps (monitor_final_11),
+       under the round's +23.6 ps. The one path under it ends at a bank's
+       clock gate, which hangs on the registers' tree about 104 ps ahead of
+       its registers, so its enable has that much less of the cycle, through
+       RVT cells of 51 to 63 ps each. The VT swap on the final database acted
+       only under 10 ps.
+     - low
+     - The partitions' VT swap wants 25 ps of setup (flow/lib/partition.mk)
+       and leaves registers, latches and clock gates alone
+       (flow/lib/eco_vt.tcl): a trial that swapped the launching register
+       took the monitor's hold from +8.7 to +6.9 ps.
+     - Sign-off of monitor_trial_12a and 12b on release 1.1's routed
+       database, runs/partition_recovery_01.rst
+     - fixed at head, in no release yet: monitor_trial_12b SIGNOFF PASS,
+       setup +29.2 ps, hold +8.7 ps. The next release run builds it
+   * - 27
+     - In a slice trial on the new partitions (slice_trial_17) the routed
+       ECO's setup repair took six RVT hold buffers on ``cfg_in_last`` to
+       SLVT, for a setup path into ``u_decoder.cfg_in_ready`` that shares
+       them; its hold repair could not mend ``u_decoder.in_last`` within
+       setup, and sign-off read -2.3 ps of hold there (flat -4.4 ps).
+       With that mended, flat hold read +4.2 ps at a lane's descriptor
+       input: the new lane's views read those pins about 4 ps better than
+       lane_final_08's against flat timing, and the slice's hold offset at
+       the lanes was still 12 ps.
+     - medium
+     - The slice's routed ECO keeps its hold buffers from its slew and setup
+       repairs (ECO_KEEP_HOLD_BUFFERS, flow/lib/eco_timing.tcl), and the
+       partitions' hold offsets are 16 ps, as scripts/view_hold_offset.tcl
+       measured on the new views.
+     - slice_trial_17 to 19, sign-off timing groups, flat timing and own
+       checks, runs/partition_recovery_01.rst
+     - fixed at head, in no release yet: slice_trial_19 SIGNOFF PASS,
+       sign-off setup +28.2 ps and hold +9.6 ps, flat setup +20.6 ps and
+       hold +7.6 ps, 951 top hold buffers. The next release run builds it
 
 Numbers rechecked
 -----------------

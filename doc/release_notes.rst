@@ -1,6 +1,28 @@
 Kaposvar-ALB release notes
 ==========================
 
+After release 1.1 (at head, in no release)
+------------------------------------------
+
+Flow changes since 6714baa, each judged on release 1.1's own build in trial
+clones, with every partition signed off in full (runs/partition_recovery_01.rst).
+No release holds them until one ``make signoff`` and one ``make handoff`` from
+a clean checkout, and ``signoff run --release`` on every level, have run.
+
+- The partitions' VT swap on the final database wants 25 ps of setup and
+  leaves registers, latches and clock gates alone: the monitor's setup went
+  from +21.8 to +29.2 ps (monitor_trial_12b, SIGNOFF PASS; review finding 26).
+- The lane's routed ECO takes out hold buffers that routing left in surplus,
+  off the port paths: 843 to 822 (lane_trial_09b, SIGNOFF PASS, setup
+  +31.7 ps, hold +11.0 ps).
+- The slice's routed ECO keeps its hold buffers from its slew and setup
+  repairs, and the partitions' hold offsets at the slice are 16 ps as the new
+  views measure (review finding 27). slice_trial_19: SIGNOFF PASS (29
+  checks), 951 top hold buffers, sign-off setup +28.2 ps and hold +9.6 ps,
+  flat setup +20.6 ps and hold +7.6 ps, power 175.05 mW.
+- The final report follows the GDS stage, so that it reads the database
+  after the VT swap.
+
 Release 1.1
 -----------
 
@@ -83,8 +105,8 @@ Open items
   no partition input, not by one ``make signoff`` from an empty build folder
   at 6714baa (runs/signoff_clean_05.rst).
 - The lane's hold buffers, 843 against 838, and the monitor's sign-off
-  setup, +21.8 ps against +23.6 ps: the costs of the power recovery, with
-  one attempt each.
+  setup, +21.8 ps against +23.6 ps: the costs of the power recovery. Both
+  are mended at head (above), in no release yet.
 - The slice's port registers lie up to +29.0 ps from the mean of all flops
   at SS, against the clock check's 30 ps.
 - The monitor's band inputs keep a 0 ps minimum budget, since sign-off

@@ -106,3 +106,10 @@ slice_trial_15,alb_slice,final (as slice_trial_14 without hold repair at global 
 slice_trial_16,alb_slice,final (as slice_trial_13 with the partitions aimed 8 ps early; 706/774/892 hold buffers; hold +1.0 ps at sign-off on cfg_in_last; sign-off timing groups only; dropped),24.7,0.0,0.2,0,,55765,26.9,1.0,1420.4,1.0
 slice_grt_13,alb_slice,global route (release 1.1 at 6714baa on lane_final_08 and monitor_final_11 views; partitions aimed 12 ps early; 737 hold buffers),0.7,0.0,12.0,0,,55745,,,,
 slice_final_13,alb_slice,final (release 1.1 at 6714baa: routed ECO mended 117 endpoints; 854 hold buffers; SIGNOFF PASS 28 and 29 with --release; own checks pass: clock slew 50.5 ps and port registers +29.0 ps of 30; power 175.07 mW; flat setup +14.7 ps hold +7.3 ps),23.7,0.0,9.1,0,0,55763,25.6,10.7,1428.4,10.5
+monitor_trial_12a,alb_monitor,final (release 1.1's monitor_final_11 from its final stage with the VT swap at 25 ps; 17 cells to SLVT including the launching register and the clock gate; sign-off timing only; dropped for hold),29.2,0.0,6.9,0,0,6515,29.2,6.9,3730.3,6.9
+monitor_trial_12b,alb_monitor,final (as monitor_trial_12a with registers and clock gates kept from the swap; 14 cells to SLVT; SIGNOFF PASS 28; own checks pass; 412 hold buffers; power 24.494 mW),29.2,0.0,8.7,0,0,6515,29.2,8.7,3729.9,8.7
+lane_trial_09a,alb_lane,final (release 1.1's lane_final_08 from its routed ECO with the surplus hold buffers taken out: 21 removed; 822 hold buffers; sign-off fails record only on setup),12.7,0.0,10.7,0,0,6560,12.7,11.0,3592.1,11.0
+lane_trial_09b,alb_lane,final (as lane_trial_09a with the VT swap at 25 ps: 16 cells to SLVT; SIGNOFF PASS 28; own checks pass; 822 hold buffers; power 36.631 mW),31.7,0.0,10.7,0,0,6560,31.7,11.0,3592.1,11.0
+slice_trial_17,alb_slice,final (on lane_trial_09 and monitor_trial_12b views with 6714baa's slice flow; 629/731/771 hold buffers; sign-off timing only: hold -2.3 ps on cfg_in_last; flat hold -4.4 ps),25.6,0.0,-0.5,0,,55758,29.5,-2.3,1145.7,-2.3
+slice_trial_18,alb_slice,final (slice_trial_17 from the routed ECO with the hold buffers kept from the setup repair; 771 hold buffers; SIGNOFF PASS 29; power 175.00 mW; flat setup +22.5 ps hold +4.2 ps; own checks pass),25.6,0.0,10.0,0,0,55758,29.3,10.0,1145.9,10.0
+slice_trial_19,alb_slice,final (as slice_trial_18 from the tree step with the partitions' hold offsets at 16 ps; 651/753/951 hold buffers; SIGNOFF PASS 29; power 175.05 mW; flat setup +20.6 ps hold +7.6 ps; own checks pass: port registers +26.5 ps of 30),25.0,0.0,10.1,0,0,55771,28.2,9.6,1137.3,9.6

@@ -20,15 +20,17 @@ in a clean clone with an empty build folder and an empty HOME
 slice_final_13. Every level ends in SIGNOFF PASS with `--release`, every own
 check passes, and flat timing passes in both modes (figures below).
 
-This round (runs/slice_recovery_01.rst) built the slice on the partitions of
-the power recovery (runs/power_recovery_01.rst), whose trees carry no dummy
-loads. scripts/clock_estimate.tcl showed that extraction puts the lanes
-about 11 ps later against the top's registers than the tree step's estimate
-on which they are balanced, which cost hold at the lanes' inputs after
-routing and setup at the monitor's outputs. The partitions are now aimed
-12 ps before the top registers' mean, the output ports get BUFx4 buffers of
-their own, and the lanes' hold offset follows their new views (12 ps). Four
-slice trials are recorded, two of them dropped.
+Head carries flow fixes that are in no release yet
+(runs/partition_recovery_01.rst). The partitions' VT swap on the final
+database now wants 25 ps of setup and leaves registers and clock gates
+alone, which took the monitor's worst path, a clock gate's enable, from
++21.8 to +29.2 ps. The lane's routed ECO takes out hold buffers that
+routing left in surplus (843 to 822). The slice's routed ECO keeps its hold
+buffers from its setup repair, and the partitions' hold offsets follow the
+new views (16 ps). Each was judged on the release's own build, every
+partition signed off in full, and the slice was built again on the new
+partitions (figures under What this round closed). The next release run
+builds head from a clean checkout.
 
 ## Releases
 
@@ -132,6 +134,30 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 
 ## What this round closed
 
+- Partition recovery (runs/partition_recovery_01.rst), at head and in no
+  release yet; every figure here comes from trial builds that started from
+  release 1.1's own build:
+  - Monitor setup: the worst path ended at a bank's clock gate, whose
+    enable has about 104 ps less of the cycle than a register's input. The
+    partitions' VT swap on the final database now wants 25 ps of setup and
+    leaves registers, latches and clock gates alone (flow/lib/eco_vt.tcl,
+    flow/lib/partition.mk): monitor_trial_12b signs off with setup
+    +29.2 ps and hold +8.7 ps (was +21.8 / +8.7).
+  - Lane hold buffers: the lane's routed ECO takes out hold buffers that
+    routing left with 18 ps or more of slack beyond their own delay, off the
+    port paths (flow/lib/hold_recover.tcl): 843 to 822. The ECO's new
+    routing made two nets to the metric table 21 ps slower (sign-off setup
+    +12.7 ps, lane_trial_09a); the 25 ps VT swap mends them
+    (lane_trial_09b: SIGNOFF PASS, setup +31.7 ps, hold +11.0 ps).
+  - The slice's routed ECO had swapped hold buffers on `cfg_in_last` to
+    SLVT for a setup path that shares them (sign-off hold -2.3 ps,
+    slice_trial_17); it now keeps its hold buffers from its slew and setup
+    repairs. The partitions' hold offsets follow the new views, 16 ps.
+    slice_trial_19: SIGNOFF PASS (29 checks), top hold buffers 951,
+    sign-off setup +28.2 ps and hold +9.6 ps, flat setup +20.6 ps and hold
+    +7.6 ps, power 175.05 mW, every own check passing.
+  - flow/stage.sh: the final report follows the GDS stage, since it was kept
+    when only the VT swap had changed the database.
 - Slice recovery (runs/slice_recovery_01.rst): scripts/clock_estimate.tcl
   showed that extraction puts the lanes about 11 ps later against the top's
   registers than the tree step's estimate, on which the partitions are
@@ -238,26 +264,29 @@ the band's 350 ps to 550 ps after the slice missed `scan_out[27]`.
 - Release 1.1 was built in two steps in its clean clone: the partitions'
   views at bc8acc2, then `make signoff` at 6714baa, which kept every
   partition stage on its unchanged inputs (runs/signoff_clean_05.rst). A
-  single `make signoff` from an empty build folder at the release commit
-  has not been run; the last one, of 25b269b with the same partitions, took
-  230 minutes.
-- Lane hold buffers: 843 against 838 at most. The partitions' trees without
-  dummy loads saved 1.0 mW a lane but took 5 more hold buffers (786 at the
-  tree step, 26 at global route, 31 in the routed ECO). One attempt; no
-  other was tried, since it needs the lane, and with it the slice, rebuilt.
-- Monitor sign-off setup: +21.8 ps against +23.6 ps at the least
-  (+28.6 ps less 5). Its worst paths run from the banks' `pending_data`
-  registers into the SRAMs and fell with the monitor's power fixes. No
-  attempt was made on it in this round.
+  single `make signoff` from an empty build folder at a release commit,
+  with `make handoff` and `signoff run --release` on every level, has not
+  been run since 25b269b (230 minutes); head's fixes need that run before
+  any release holds them.
+- Lane hold buffers: 843 in release 1.1 against 838 at most; 822 at head
+  (lane_trial_09b), in no release yet.
+- Monitor sign-off setup: +21.8 ps in release 1.1 against +23.6 ps at the
+  least; +29.2 ps at head (monitor_trial_12b), in no release yet.
+- Head's slice (slice_trial_19) carries 951 top hold buffers against 1,000
+  at most, 97 more than release 1.1's: the lanes' and the monitor's new
+  hold offsets (16 ps) took the routed ECO from 41 to 199 endpoints.
 - The slice's port registers lie up to +29.0 ps from the mean of all flops
-  at SS, against the clock check's 30 ps: the cost of aiming the
-  partitions 12 ps early. Aimed 8 ps early they had 9 ps more room, but an
-  input hold path fell to +1.0 ps (slice_trial_16).
-- The slice's input hold at the lanes and the decoder rests on the one top
+  at SS in release 1.1 (+23.6 ps in slice_trial_18), against the clock
+  check's 30 ps: the cost of aiming the partitions 12 ps early. Aimed 8 ps
+  early they had 9 ps more room, but an input hold path fell to +1.0 ps
+  (slice_trial_16).
+- The slice's input hold at the lanes and the decoder rests on the one
   register that the ports' budgets count from (the register nearest the
-  mean at every corner), and moves with it; `cfg_in_data` takes 220 of the
-  top's 854 hold buffers against that port's 0 ps minimum budget, which is
-  the chip's interface.
+  mean at every corner), and moves with it and with the partitions' views:
+  with the new lane, flat hold fell to +4.2 ps until the hold offsets
+  followed (slice_trial_18). `cfg_in_data` takes 220 of release 1.1's 854
+  top hold buffers against that port's 0 ps minimum budget, which is the
+  chip's interface.
 - The monitor's band inputs, driven by top registers, arrive 23.6 ps after
   its mean clock arrival or later in flat timing, but keep their 0 ps
   minimum budget: sign-off holds minimum input delays at 0 ps or less.
