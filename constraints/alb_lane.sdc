@@ -71,22 +71,24 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the lane's registers.
-# The band ports face top registers a short way off. At SS a DFFHQNx1 and a
-# BUFx4 into 10 fF take about 92 ps from the top's clock pin to the port, and
-# the band wire and the skew between the top's tree and the lane's mean
-# arrival come on top. 350 ps (42% of the period) covers that with room, and
-# leaves the lane 458 ps less setup for its own side of each path.
-# The band outputs were rebudgeted once from flat timing across the four lane
-# placements (doc/budgets.rst, Lane rebudget from flat timing): the worst
-# external delay on the same path, 382 ps, rounded up to 390 ps, plus 25 ps,
-# gives 415 ps. Every other group keeps its budget.
-set north_budget 300
-set scan_budget 450
-set band_in_budget 350
+# Each group's budget is the worst external delay in context, on the same
+# path, rounded up to 10 ps, plus 25 ps (doc/budgets.rst, Lane budgets from
+# flat timing): descriptor inputs 425 ps, path outputs 360 ps, scan inputs
+# 575 ps, scan outputs 510 ps, band inputs 465 ps and band outputs 415 ps.
+# The groups that meet a slice pin get the top's port and hold buffers and
+# the clock skew between the top's reference and the lane's mean arrival
+# on top of the slice's own budget.
+set dsc_budget 425
+set path_budget 360
+set scan_in_budget 575
+set scan_out_budget 510
+set band_in_budget 465
 set band_out_budget 415
 if {$mode eq "shift"} {
-  set north_budget 4000
-  set scan_budget 4000
+  set dsc_budget 4000
+  set path_budget 4000
+  set scan_in_budget 4000
+  set scan_out_budget 4000
   set band_in_budget 4000
   set band_out_budget 4000
 }
@@ -94,14 +96,14 @@ if {$mode eq "shift"} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay {*}$outside -max $north_budget $descriptor_inputs
+set_input_delay {*}$outside -max $dsc_budget $descriptor_inputs
 set_input_delay {*}$outside -min 0 $descriptor_inputs
-set_output_delay {*}$outside -max $north_budget $path_outputs
+set_output_delay {*}$outside -max $path_budget $path_outputs
 set_output_delay {*}$outside -min 0 $path_outputs
 
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -max $scan_in_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 set_input_delay {*}$outside -max $band_in_budget $band_inputs

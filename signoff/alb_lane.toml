@@ -43,30 +43,47 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# North edge, under the slice's descriptor and path pins
+# North edge, under the slice's descriptor and path pins. Each budget is the
+# worst external delay in context on the same path, rounded up to 10 ps,
+# plus 25 ps (doc/budgets.rst).
 [[timing.port]]
-name = ["dsc_*", "path_*"]
+name = ["dsc_*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["path_*"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # North edge, under the slice's scan pins
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.575]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# South edge, facing the top's registers in the band. The outputs were
-# rebudgeted once from flat timing (doc/budgets.rst): 350 to 415 ps.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# South edge, facing the top's registers in the band
 [[timing.port]]
 name = ["mtr_*", "cfg_*", "rst_n", "scan_en", "clk"]
 modes = ["func"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.465]
 output_ns = [0.0, 0.415]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
