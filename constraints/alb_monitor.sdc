@@ -78,7 +78,11 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 # global route). With the band's 350 ps the slice missed scan_out[27] by
 # 3.4 ps in slice_final_03, so the scan pins take 450 + 76 ps, rounded up to
 # 550 ps, and leave the monitor 258 ps.
-set south_budget 420
+# The south ports meet the slice's probe and queue-depth pins, whose budget
+# is 420 ps, through one top port buffer and its wire: 43.3 ps at SS in flat
+# timing on prb_req_dest[0] (slice_final_13). They take 420 + 43.3 ps, rounded
+# up to 470 ps, so that the top's buffer is inside the budget.
+set south_budget 470
 set band_budget 350
 set scan_budget 550
 if {$mode eq "shift"} {

@@ -22,9 +22,12 @@ module alb_monitor_prober (
 );
 
   // NEXT ENABLED DESTINATION
-  // Lowest enabled destination above the current one, else the lowest enabled.
+  // Lowest enabled destination above the last request's, else the lowest
+  // enabled, from the enable set in force in the cycle of the request. After
+  // reset the last request reads as destination 63, so the prober starts at
+  // the lowest enabled destination.
   reg  [63:0] above;
-  reg  [5:0]  next_dest_q;
+  wire [5:0]  next_dest;
   wire        found_above;
   wire        found_any;
   wire [5:0]  first_above;
@@ -48,14 +51,12 @@ module alb_monitor_prober (
     .index  (first_any)
   );
 
-  always @(posedge clk) begin
-    next_dest_q <= found_above ? first_above : first_any;
-  end
+  assign next_dest = found_above ? first_above : first_any;
 
   // TARGET
   // A destination disabled in the middle of its paths is left at once.
   wire       stay        = dest_enable[prb_req_dest] && prb_req_path != 5'd31;
-  wire [5:0] target_dest = stay ? prb_req_dest : next_dest_q;
+  wire [5:0] target_dest = stay ? prb_req_dest : next_dest;
   wire [4:0] target_path = stay ? prb_req_path + 5'd1 : 5'd0;
   wire       target_ok   = found_any && dest_enable[target_dest] && !bank_issue_full[target_path[2:1]];
 

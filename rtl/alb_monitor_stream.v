@@ -24,13 +24,22 @@ module alb_monitor_stream (
 );
 
   // URGENT FLAGS
+  // Urgent rows are served round robin: the lowest urgent destination above
+  // the last urgent row started, else the lowest urgent destination. An
+  // urgent row then waits for at most the 63 others, however often their
+  // flags are set again.
   reg  [63:0] urgent;
   reg         urgent_any;
   reg  [5:0]  urgent_first;
+  reg  [5:0]  urgent_last;
   reg  [63:0] urgent_set;
+  reg  [63:0] urgent_above;
   wire        urgent_found;
+  wire        above_found;
   wire [5:0]  lowest;
+  wire [5:0]  lowest_above;
   integer     bank;
+  integer     dest;
 
   always @(*) begin
     urgent_set = 64'd0;
@@ -40,10 +49,21 @@ module alb_monitor_stream (
     end
   end
 
+  always @(*) begin
+    for (dest = 0; dest < 64; dest = dest + 1)
+      urgent_above[dest] = urgent[dest] && dest[5:0] > urgent_last;
+  end
+
   alb_monitor_lowest u_lowest (
     .vector (urgent),
     .found  (urgent_found),
     .index  (lowest)
+  );
+
+  alb_monitor_lowest u_lowest_above (
+    .vector (urgent_above),
+    .found  (above_found),
+    .index  (lowest_above)
   );
 
   // ROW AND BEAT
@@ -80,13 +100,14 @@ module alb_monitor_stream (
       urgent       <= 64'd0;
       urgent_any   <= 1'b0;
       urgent_first <= 6'd0;
+      urgent_last  <= 6'd63;
       row_dest     <= 6'd0;
       next_beat    <= 2'd0;
       round_robin  <= 6'd0;
     end else begin
       urgent       <= (urgent | urgent_set) & ~urgent_clear;
       urgent_any   <= urgent_found;
-      urgent_first <= lowest;
+      urgent_first <= above_found ? lowest_above : lowest;
       if (stream_read) begin
         next_beat <= next_beat + 2'd1;
         row_dest  <= read_dest;
@@ -95,6 +116,8 @@ module alb_monitor_stream (
       // of urgent rows cannot starve the destinations after the pointer
       if (row_start && !urgent_any)
         round_robin <= read_dest + 6'd1;
+      if (row_start && urgent_any)
+        urgent_last <= read_dest;
     end
   end
 
