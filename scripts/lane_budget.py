@@ -5,21 +5,28 @@ import math
 import sys
 from pathlib import Path
 
-GROUPS = [
-    ("dsc", "in", "``dsc_*``"),
-    ("path", "out", "``path_*``"),
-    ("scan_in", "in", "``scan_in*``"),
-    ("scan_out", "out", "``scan_out*``"),
-    ("band_in", "in", "``mtr_*``, ``cfg_req_*``, ``rst_n``, ``scan_en``"),
-    ("band_out", "out", "``mtr_ready``, ``cfg_rsp_*``"),
-]
-DIRECTION = {name: direction for name, direction, _ in GROUPS}
+GROUPS = {
+    "alb_lane": [
+        ("dsc", "in", "``dsc_*``"),
+        ("path", "out", "``path_*``"),
+        ("scan_in", "in", "``scan_in*``"),
+        ("scan_out", "out", "``scan_out*``"),
+        ("band_in", "in", "``mtr_*``, ``cfg_req_*``, ``rst_n``, ``scan_en``"),
+        ("band_out", "out", "``mtr_ready``, ``cfg_rsp_*``"),
+    ],
+    "alb_monitor": [
+        ("south_in", "in", "``prb_req_ready``, ``prb_rsp_*`` inputs, ``qd_*``"),
+        ("south_out", "out", "``prb_req_*`` outputs, ``prb_rsp_ready``"),
+    ],
+}
+PLACEMENTS = {"alb_lane": 4, "alb_monitor": 1}
+DIRECTION = {name: direction for groups in GROUPS.values() for name, direction, _ in groups}
 MARGIN = 25
 STEP = 10
 
 
 class Session:
-    """Rows of one session table: budgets, caps, worst paths and matched paths."""
+    """Rows of one session table: budgets, worst paths and matched paths."""
 
     def __init__(self, path):
         if not path.is_file():
@@ -29,7 +36,7 @@ class Session:
         self.matches = []
         for line in path.read_text().splitlines():
             fields = line.split("\t")
-            if fields[0] in ("budget", "cap"):
+            if fields[0] == "budget":
                 self.values[(fields[0], fields[1])] = float(fields[2])
             elif fields[0] in ("path", "match"):
                 if len(fields) != 8:
@@ -59,7 +66,7 @@ class Session:
 
 
 def inside(row, group, instance):
-    """The lane's own register on a path, without the instance prefix."""
+    """The partition's own register on a path, without the instance prefix."""
     name = row["end"] if DIRECTION[group] == "in" else row["start"]
     prefix = instance + "/"
     return name[len(prefix):] if name.startswith(prefix) else name
@@ -78,11 +85,10 @@ def table(header, rows):
     return lines + [rule, ""]
 
 
-def new_budget(external, cap):
+def new_budget(external):
     if external is None:
         return None
-    budget = math.ceil(external / STEP) * STEP + MARGIN
-    return budget if cap is None else min(budget, cap)
+    return math.ceil(external / STEP) * STEP + MARGIN
 
 
 def change(old, new):
@@ -95,28 +101,27 @@ def change(old, new):
     return "unchanged"
 
 
-def analyse(work):
+def analyse(work, partition):
     flat_setup = Session(work / "flat" / "func_SS.tsv")
     flat_hold = Session(work / "flat" / "func_FF.tsv")
     alone_setup = Session(work / "alone" / "func_SS.tsv")
     alone_hold = Session(work / "alone" / "func_FF.tsv")
     instances = flat_setup.instances()
-    if instances != flat_hold.instances() or len(instances) != 4:
-        raise SystemExit(f"expected the same four lane instances at SS and FF, found {instances}")
+    if instances != flat_hold.instances() or len(instances) != PLACEMENTS[partition]:
+        raise SystemExit(f"expected the same {PLACEMENTS[partition]} instances of {partition} "
+                         f"at SS and FF, found {instances}")
 
     results = []
-    for group, direction, label in GROUPS:
+    for group, direction, label in GROUPS[partition]:
         budget = alone_setup.values.get(("budget", group))
         if budget is None:
             raise SystemExit(f"no lane budget for group {group}")
-        cap = flat_setup.values.get(("cap", group))
         alone, pins, timed = alone_setup.worst("alone", group)
         alone_hold_row, _, _ = alone_hold.worst("alone", group)
         entry = {
             "group": group,
             "label": label,
             "budget": budget,
-            "cap": cap,
             "pins": pins,
             "timed": timed,
             "alone": alone,
@@ -168,16 +173,16 @@ def analyse(work):
         matched = [c["matched"][0] for c in entry["context"].values() if c["matched"]]
         entry["worst"] = max(externals) if externals else None
         entry["worst_matched"] = max(matched) if matched else None
-        entry["new"] = new_budget(entry["worst"], cap)
-        entry["new_matched"] = new_budget(entry["worst_matched"], cap)
+        entry["new"] = new_budget(entry["worst"])
+        entry["new_matched"] = new_budget(entry["worst_matched"])
         holds = [c["hold_external"] for c in entry["context"].values() if c["hold_external"] is not None]
         entry["hold_worst"] = min(holds) if holds else None
         results.append(entry)
     return instances, results
 
 
-def section(work, title):
-    instances, results = analyse(work)
+def section(work, title, partition):
+    instances, results = analyse(work, partition)
     lines = [title, "-" * len(title), ""]
     inputs = (work / "inputs.txt").read_text().split("\n") if (work / "inputs.txt").is_file() else []
     slice_files = [line for line in inputs if line.startswith("alb_slice ")]
@@ -257,29 +262,30 @@ def section(work, title):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", type=Path)
+    parser.add_argument("--partition", choices=sorted(GROUPS), default="alb_lane")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--failure", type=Path, action="append")
     parser.add_argument("--notes", type=Path)
     arguments = parser.parse_args()
     out = arguments.out or arguments.runs[0] / "report.rst"
 
-    title = "Lane port budgets in context"
+    partition = arguments.partition
+    title = f"Port budgets of {partition} in context"
     lines = [title, "=" * len(title), "",
              "This file is generated by scripts/lane_budget.py from the sessions of scripts/lane_budget.tcl.", "",
-             "We time the slice flat at SS (setup) and FF (hold) in functional mode, and the lane alone "
+             f"We time the slice flat at SS (setup) and FF (hold) in functional mode, and {partition} alone "
              "on its own constraints and views. For each lane port group the external delay used in context is "
-             "A_ext = B + S_alone - S_ctx, where B is the lane's budget. The new budget is the worst A_ext "
-             f"of the four placements rounded up to {STEP} ps plus {MARGIN} ps, and never above the slice's own "
-             "budget for a group that meets a slice pin. A budget is tighter when it grows, because the lane "
-             "then keeps less of the period.", "",
+             "A_ext = B + S_alone - S_ctx, where B is the partition's budget. The new budget is the worst A_ext "
+             f"of its placements rounded up to {STEP} ps plus {MARGIN} ps. A budget is tighter when it "
+             "grows, because the partition then keeps less of the period.", "",
              "A_ext is exact only when the worst path alone and the worst path in context are the same path. "
-             "The same-path columns take, for every lane pin, its worst path in context and the lane-alone slack "
+             "The same-path columns take, for every partition pin, its worst path in context and the slack alone "
              "of that same path, and give the largest A_ext over all pins and placements.", ""]
-    lines += ["The port groups of the lane are:", ""]
-    lines += table(["Group", "Lane ports"], [[name, label] for name, _, label in GROUPS])
+    lines += [f"The port groups of {partition} are:", ""]
+    lines += table(["Group", "Ports"], [[name, label] for name, _, label in GROUPS[partition]])
     for run in arguments.runs:
         name = run.name if len(arguments.runs) > 1 else "Results"
-        lines += section(run, name)
+        lines += section(run, name, partition)
 
     if arguments.failure:
         lines += ["Checks of bad inputs", "-" * 20, "",

@@ -4,20 +4,25 @@ source [file join [file dirname [info script]] load_levels.tcl]
 # CHECK_ALB_SLICE, CHECK_ALB_LANE and CHECK_ALB_MONITOR may each name "netlist spef"
 # in place of the flow's final views, as for flat timing.
 set top [env_or CHECK_TOP alb_slice]
-set lane alb_lane
+set lane [env_or BUDGET_PARTITION alb_lane]
 set partitions [env_or CHECK_PARTITIONS {alb_lane alb_monitor}]
 set work [file normalize [env_or CHECK_WORK $repo/build/support/lane_budget/run]]
 
 # PORT GROUPS
-# name, direction, lane pins, budget variable of the lane's SDC, budget variable
-# of the slice's SDC where the group meets a slice pin
+# name, direction, partition pins, budget variable of the partition's SDC
 set groups {
-  {dsc      in  {dsc_*}                                                  north_budget north_budget}
-  {path     out {path_*}                                                 north_budget north_budget}
-  {scan_in  in  {scan_in*}                                               scan_budget  west_budget}
-  {scan_out out {scan_out*}                                              scan_budget  west_budget}
-  {band_in  in  {mtr_valid mtr_dest* mtr_beat* mtr_data* cfg_req_* rst_n scan_en} band_in_budget {}}
-  {band_out out {mtr_ready cfg_rsp_*}                                    band_out_budget {}}
+  {dsc      in  {dsc_*}                                                  dsc_budget}
+  {path     out {path_*}                                                 path_budget}
+  {scan_in  in  {scan_in*}                                               scan_in_budget}
+  {scan_out out {scan_out*}                                              scan_out_budget}
+  {band_in  in  {mtr_valid mtr_dest* mtr_beat* mtr_data* cfg_req_* rst_n scan_en} band_in_budget}
+  {band_out out {mtr_ready cfg_rsp_*}                                    band_out_budget}
+}
+if {$lane eq "alb_monitor"} {
+  set groups {
+    {south_in  in  {prb_req_ready prb_rsp_valid prb_rsp_dest* prb_rsp_path* prb_rsp_stamp* qd_*} south_budget}
+    {south_out out {prb_req_valid prb_req_dest* prb_req_path* prb_req_stamp* prb_rsp_ready}     south_budget}
+  }
 }
 
 if {![info exists ::env(CHECK_CORNER)]} {
@@ -81,7 +86,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
     set failed 1
   }
   if {!$failed} {
-    set status [catch {exec [env_or PYTHON_EXE python3] [file join [file dirname [info script]] lane_budget.py] $work} message]
+    set status [catch {exec [env_or PYTHON_EXE python3] [file join [file dirname [info script]] lane_budget.py] --partition $lane $work} message]
     puts $message
     set failed $status
   }
@@ -127,7 +132,7 @@ set status [catch {
     }
   } else {
     read_levels [list [concat $lane [level_files $lane]]] $corner
-    read_mode $repo/constraints/alb_lane.sdc
+    read_mode $repo/constraints/$lane.sdc
     set instances alone
   }
   report_parasitic_annotation
@@ -137,12 +142,10 @@ set status [catch {
 
   # BUDGETS
   # Taken from the SDC just read, so that the table always shows the figures timed.
-  foreach group $groups {
-    lassign $group name direction patterns lane_variable slice_variable
-    if {$view eq "alone"} {
+  if {$view eq "alone"} {
+    foreach group $groups {
+      lassign $group name direction patterns lane_variable
       row $file [list budget $name [set ::$lane_variable]]
-    } elseif {$slice_variable ne ""} {
-      row $file [list cap $name [set ::$slice_variable]]
     }
   }
 
