@@ -60,8 +60,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $config_inputs
 set_load 10 $config_outputs
 
 # RESET AND SCAN
-# Reset and scan enable are registered in the top. The lanes' chains end on
-# the north edge above each lane, the monitor's and the top's on the west edge.
+# Reset is registered in the top, and scan enable is only buffered. The
+# lanes' chains end on the north edge above each lane, the monitor's and the
+# top's on the west edge.
 set test_inputs [get_ports {rst_n scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs

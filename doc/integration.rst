@@ -438,8 +438,8 @@ After reset, a slice is brought up in this order:
    set, but register accesses are served meanwhile.
 #. Read ``SLICE_ID`` (target 12, address 0). It returns 0x414C4201.
 #. Write ``LANE_CTRL`` and ``GAP_TIMEOUT`` to target 4, which writes all four
-   lanes, before traffic starts. TICK (1 to 15) must be written only while
-   traffic is stopped.
+   lanes, before traffic starts. A ``LANE_CTRL`` write during traffic must
+   keep TICK.
 #. Write ``PROBE_CTRL``, ``RTT_BOUND`` and ``PROBE_TIMEOUT`` while no
    destination is enabled. The monitor's configuration rule is not applied
    then, so their order is free.
@@ -477,8 +477,8 @@ The neighbours must keep these rules, which the specification gives in full:
   unchanged, within ``RTT_BOUND`` cycles of the request's handshake and less
   than 2^16 cycles after the request was first presented (specification,
   Configuration rule). ``prb_req_ready`` may stay low for any time without
-  killing a path, and ``prb_rsp_ready`` is low only while the monitor's
-  four-entry reply buffer is full. The stamp is taken when a request is
+  killing a path, and ``prb_rsp_ready`` is low by the rule of the
+  specification (Probes and replies). The stamp is taken when a request is
   first presented, so time with ``prb_req_ready`` low counts as latency.
 * The traffic manager may send a queue depth on ``qd_*`` in any cycle
   outside reset, since the port is valid-only and always taken.
@@ -529,8 +529,11 @@ chain.
 
 ``scan_en`` is buffered from its pin to every scan flop and to the test
 enable of every clock gate, with no register on the way, so every gated
-register is clocked while shifting. The functional mode holds it at 0 and
-the shift mode at 1.
+register is clocked while shifting. The functional mode holds it at 0 by case
+analysis. The shift mode leaves it free, so that shift, capture and
+``scan_en`` itself are timed at 10 ns. A chip-level shift mode that holds
+``scan_en`` at 1 must check that the clocks still reach the registers behind
+the clock gates.
 
 Hand-off
 --------

@@ -145,7 +145,9 @@ Every slice port but ``clk``, ``scan_en`` and the scan chains is registered
 next to its pin: descriptor and path ports in the lanes, probe and
 queue-depth ports in the monitor, configuration and reset ports in the top.
 ``scan_en`` is buffered only, so that it reaches every scan flop in the same
-cycle and case analysis on the pin holds in both modes.
+cycle. The functional mode holds it at 0 by case analysis on the pin. The
+shift mode leaves it free, so that shift, capture and ``scan_en`` itself are
+timed at 10 ns.
 
 Lane ports (``alb_lane``)
 -------------------------
@@ -288,8 +290,8 @@ ignored. Word i of a packet goes to address (first + i) mod 32.
 A packet is malformed when its opcode or target is unknown, its count is 0 or
 above 8, it reads from target 4, a read is longer than its header, or a write
 does not carry exactly ``count`` data beats. A malformed packet writes
-nothing; the decoder takes its beats up to ``cfg_in_last`` and answers with
-status 1.
+nothing. The decoder takes its beats up to ``cfg_in_last`` and answers it with
+the header alone, status 1.
 
 .. list-table:: Response header
    :header-rows: 1
@@ -309,12 +311,13 @@ status 1.
    * - 3:0
      - status: 0 done, 1 malformed, 2 a target refused a word
 
-A write response is the header alone. A read response is the header followed
-by ``count`` data beats, each with the word in bits [31:0] and zeros above; a
-word that a target refused reads as 0. The status is 2 when a target answered
-any word of the packet with an error: an address with no register, a write to
-a read-only register, or a write that breaks a rule of the target. Words that
-were not refused are written.
+Bits not listed are 0. A write response is the header alone. A well-formed
+read is answered with the header followed by ``count`` data beats, each with
+the word in bits [31:0] and zeros above. A word that a target refused reads
+as 0. The status is 2 when a target answered any word of the packet with an
+error: an address with no register, a write to a read-only register, or a
+write that breaks a rule of the target. Words that were not refused are
+written.
 
 Register bus
 ------------
@@ -335,16 +338,17 @@ way in the top.
 A request is a command beat, followed in the next cycle by a data beat for a
 write. The partition answers every request with one beat of
 ``cfg_rsp_valid``, in order, at most eight cycles after the request's last beat
-reaches its pins: ``cfg_rsp_data`` is the byte read (0 for a write) and
-``cfg_rsp_error`` is set for an address with no register, a write to a
-read-only register or a refused write. The decoder sends the next request only
-after the response to the previous one.
+reaches its pins. ``cfg_rsp_data`` is the byte read (0 for a write), and
+``cfg_rsp_error`` is set for the errors given below. The decoder sends the next
+request only after the response to the previous one.
 
 The decoder accesses a word as four requests, bytes 0 to 3 in order. The
 partition holds bytes 0 to 2 of a write in a staging register and commits the
-whole word when byte 3 is written; the refusal of a word is reported on byte
-3. A read of byte 0 takes a snapshot of the whole word, which bytes 1 to 3
-return; an unknown address is reported on byte 0 and on bytes 1 to 3.
+whole word when byte 3 is written. A write answers bytes 0 to 2 without error,
+and reports an address with no register, a read-only register or a refused
+word on byte 3. A read of byte 0 takes a snapshot of the whole word, which
+bytes 1 to 3 return. A read reports an address with no register on all four
+bytes.
 
 A partial access is served from the same registers. The staging register keeps
 the bytes last written to it, whatever their word, and reset clears it. A
@@ -390,7 +394,8 @@ Lane (targets 0 to 3, and 4 for writes to all lanes)
    * - 3
      - ``COUNT_NEW``
      - RO
-     - decisions that wrote a new path into the table
+     - decisions that wrote the best path (every write-back that did not keep
+       its path), whether or not it equals the way's old path
      - 0
    * - 4
      - ``COUNT_NONE``
@@ -460,7 +465,7 @@ Monitor (target 8)
    * - 7
      - ``COUNT_DEATHS``
      - RO
-     - entries that the sweep declared dead
+     - entries whose dead flag the sweep set
      - 0
    * - 8
      - ``COUNT_ROWS``
@@ -536,7 +541,9 @@ Where requests meet
    * - Scrub and a descriptor on one set
      - The scrub does not invalidate a way written by a descriptor in flight.
        A descriptor that read an entry before the scrub invalidated it treats
-       it as valid and idle.
+       it as valid and idle. A descriptor whose bank read is sampled on the
+       edge of the scrub's write (six cycles younger) may read the entry
+       either way.
    * - A metric row arriving while decisions for its destination are in
        flight
      - A descriptor uses the row that it saw at L1: the pending row from the
@@ -560,7 +567,8 @@ Where requests meet
        Decisions in flight use the value in force in the stage that reads it
        (gap in L3, rate shifts at L7, probe settings at the next issue or
        sweep). A new ``probe_interval`` spaces the requests after the next
-       one, because the interval timer is loaded at each handshake. TICK must be written only while traffic is stopped.
+       one, because the interval timer is loaded at each handshake. A
+       ``LANE_CTRL`` write during traffic must keep TICK.
    * - A GAP_TIMEOUT write to all lanes with scrubs in flight
      - Every lane switches to the new gap at the same L3 cycle. Each scrub
        judges both sets of its row with the gap in force at its L3, and

@@ -135,8 +135,9 @@ is clocked while shifting. In the monitor, synthesis also puts every group
 of eight or more registers that share an enable behind a gate of the same
 cell, and the flow splits each such gate by place into groups of at most 64
 registers and ties its test enable to ``scan_en`` as well
-(runs/monitor_utilization_02.rst). Mode ``shift`` holds ``scan_en`` at 1 and
-mode ``func`` at 0 by case analysis.
+(runs/monitor_utilization_02.rst). Mode ``func`` holds ``scan_en`` at 0 by
+case analysis. Mode ``shift`` leaves it free, so that shift, capture and
+``scan_en`` itself are timed at the shift period.
 
 Lane
 ----
@@ -182,7 +183,8 @@ bank's write mask. An entry is 32 bits:
 Lane time is counted in ticks of 2^TICK cycles (register ``LANE_CTRL``). A
 prescaler counts cycles from 0 to 2^TICK - 1; the 14-bit tick counter
 increments in the cycle after the prescaler reaches 2^TICK - 1. Both restart at
-0 after reset, and the prescaler restarts at 0 when ``LANE_CTRL`` is written.
+0 after reset. A ``LANE_CTRL`` write applies from the cycle after its commit,
+and the prescaler is 0 one cycle later.
 The age of an entry is (tick - last_seen) mod 2^14, and an entry is idle when
 its age exceeds ``GAP_TIMEOUT``.
 
@@ -320,9 +322,9 @@ Scrub
 ~~~~~
 
 ``last_seen`` wraps after 2^(14+TICK) cycles, after which an idle flowlet
-would look recent. In every cycle in which L0 would hold no descriptor, the
-lane sends the next bank row (0 to 127, in order) through the pipeline as a
-scrub lookup, reading all four banks. A scrub does not read the metric table,
+would look recent. From the second cycle after reset, in every cycle in which
+L0 would hold no descriptor, the lane sends the next bank row (0 to 127, in
+order) through the pipeline as a scrub lookup, reading all four banks. A scrub does not read the metric table,
 so the same idle cycle serves a pending metric-row write. At L6 it invalidates, with the write
 mask, every entry of the row's two sets that is valid, idle and belongs to a
 set whose flag was set when the scrub was in L0, except ways written by the
@@ -335,7 +337,7 @@ At line rate a scrub pass takes at most 128 x 126 = 16,128 cycles. ``TICK``
 is at least 1 and ``GAP_TIMEOUT`` has 13 bits, so the gap plus one pass is
 below 2^13 x 2^TICK + 16,128 cycles, which is less than the wrap span
 2^(14+TICK) for every TICK from 1 to 15. A write of TICK 0 is rejected.
-TICK is written only while traffic is stopped.
+A ``LANE_CTRL`` write during traffic must keep TICK.
 
 Rate estimators
 ~~~~~~~~~~~~~~~
@@ -350,8 +352,8 @@ rate - (rate >> DECAY_SHIFT) + (len >> LEN_SHIFT). The sum saturates at
 2^RATE_WIDTH - 1. New values take effect at the end of the cycle. Each
 estimator has its own quantizer, and the 8-bit rate code register is loaded
 at the end of every cycle with the code of the estimator's value in that
-cycle. The decay counter restarts at 0 after reset and after a write to
-``LANE_CTRL``.
+cycle. The decay counter restarts at 0 after reset, and it is 0 in the first
+cycle in which a ``LANE_CTRL`` write applies (Flowlet table).
 
 Metric code
 ~~~~~~~~~~~
@@ -413,9 +415,16 @@ presented ``probe_interval`` cycles after the previous handshake (the first
 one as soon as initialization ends and a destination is enabled) and held
 until ``prb_req_ready``. The interval timer is loaded at each handshake with
 the interval then in force, and a request waits for it even when the
-destinations were disabled and enabled again meanwhile. The prober also holds
-its next request while four issues wait in the bank that it would update. Its stamp is the stamp of the cycle in which it was
-first presented. At the handshake the entry is updated:
+destinations were disabled and enabled again meanwhile.
+
+The prober takes the next destination from the enable set in force in the
+cycle before the request is presented. After reset it starts at the lowest
+enabled destination. Otherwise it goes on from its last request, also after a
+time with no destination enabled. A destination disabled while its paths are
+probed is left at once for the next enabled destination. The prober also
+holds its next request while four issues wait in the bank that it would
+update. Its stamp is the stamp of the cycle in which it was first presented.
+At the handshake the entry is updated:
 
 * miss count = min(miss count + 1, 15);
 * if the miss count was 0 and the entry was stale or older than one probe
@@ -425,9 +434,11 @@ first presented. At the handshake the entry is updated:
   its destination is first enabled.
 
 A reply is taken when ``prb_rsp_valid`` and ``prb_rsp_ready`` are both high.
-Replies queue in a four-entry buffer, and ``prb_rsp_ready`` is low while it is
-full. For a reply taken in a cycle whose stamp is now, the sample is
-(now - stamp) mod 2^16, saturated to 16,383. The entry is updated with
+Replies queue in a four-entry buffer. ``prb_rsp_ready`` is registered, and it
+is low in the cycle after one that ended with the buffer full, or with three
+replies held while ``prb_rsp_ready`` was high and no reply came. For a reply
+taken in a cycle whose stamp is now, the sample is (now - stamp) mod 2^16,
+saturated to 16,383. The entry is updated with
 
 * latency = latency + floor((sample - latency) / 2^LAT_SHIFT), a signed
   difference shifted arithmetically;
@@ -562,18 +573,22 @@ Metric stream
 The stream reads rows for the lanes, four beats a row, beat k from address
 {dest, k} on all four banks. The metric of a path is 0xFF when it is dead,
 else max(latency code, queue code of the path). A row whose dead flags change
-is marked urgent. The next row is the lowest-numbered urgent destination if
-any, else the next destination after the last round-robin row sent, round
-robin over all 64. An urgent row does not move the round-robin position,
-because a run of urgent rows would otherwise hold back the destinations after
-it. The urgent flag of a row is cleared when its first beat is read, and set
-again by any later change.
+is marked urgent. If any urgent flag is set, the next row is the lowest
+urgent destination above the last urgent row started, else the lowest urgent
+destination. Otherwise it is the next destination after the last round-robin
+row started, round robin over all 64. Urgent rows are thus served round robin
+among themselves, and an urgent row waits for at most the 63 other urgent
+rows, whatever else changes. An urgent row does not move the round-robin
+position, because a run of urgent rows would otherwise hold back the
+destinations after it. The urgent flag of a row is cleared when its first beat
+is read, and set again by any later change.
 
-A non-urgent change therefore reaches the lanes within 74 row slots, which are
-the 64 round-robin rows and up to ten rows already read or buffered on the way,
-plus the urgent rows read meanwhile. A row slot is a stretch of 32 cycles in
-which every lane had an idle cycle to take a row. The bench's model allows
-exactly this.
+A row slot is a stretch of 32 cycles in which every lane had an idle cycle to
+take a row, and up to ten rows can be read or buffered on the way to the
+lanes. A non-urgent change therefore reaches the lanes within 74 row slots
+(the 64 round-robin rows and those ten) plus the urgent rows read meanwhile.
+An urgent change reaches them within ten row slots plus the urgent rows read
+meanwhile, and at most 73 row slots. The bench's model allows exactly this.
 
 Queue depths on ``qd_*`` are valid-only and set the queue code of their path
 to the code of the depth, at the end of the cycle after they are taken. Both
@@ -591,10 +606,12 @@ row each time it writes a pending row to its table, one row per 126 cycles at
 line rate, and a row is visible to descriptors as soon as it is pending. Up
 to two non-urgent rows go first, one whole row in the top's four beat
 registers and one started in the monitor's two. The last urgent row is visible
-after at most 66 x 126 = 8,316 cycles (6.93 us). The distribution and lane
-pipelines add under 50 cycles (0.04 us). The total is 7.50 us of the 8 us
-allowed after the timeout, and 7.93 us when the sweep writes the change one
-pass late. The bench's dead-path figure counts from the reference time plus
+after at most 66 x 126 = 8,316 cycles (6.93 us). This holds whatever other
+destinations change meanwhile, because urgent rows are served round robin
+(Metric stream) and each of the 64 waits for at most the 63 others and the two
+rows already on the way. The distribution and lane pipelines add under 50
+cycles (0.04 us). The total is 7.50 us of the 8 us allowed after the timeout,
+and 7.93 us when the sweep writes the change one pass late. The bench's dead-path figure counts from the reference time plus
 ``probe_timeout``, which is the last reply, or the restarted time for a path
 that had no probe outstanding, or the end of initialization.
 
@@ -700,6 +717,13 @@ Changes after the freeze:
   read of byte 0 returned the snapshot's power-up content (run record
   regbus_reset_01). The interface document gives the outcome of such
   accesses.
+* Urgent metric rows are served round robin from the last urgent row started
+  (Metric stream), because with the lowest urgent destination first a dead
+  path stayed in use while urgent rows of lower destinations kept changing.
+* The prober takes its next destination from the enable set in force in the
+  cycle before the request is presented (Probes and replies), because a
+  choice taken from the previous cycle's set let a request follow the set
+  that an enable write had just replaced.
 
 .. list-table::
    :header-rows: 1

@@ -37,8 +37,8 @@ module alb_top_reset (
   end
 
   // SCAN ENABLE
-  // Not registered, so that case analysis on the pin reaches every scan flop
-  // and clock gate in both modes.
+  // Not registered, so that case analysis on the pin in functional mode
+  // reaches every scan flop and clock gate.
   assign scan_enable = scan_en;
 
 endmodule
