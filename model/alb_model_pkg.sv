@@ -58,10 +58,12 @@ package alb_model_pkg;
     bit     idle_seen [4];
     int     rows_ahead_normal;
     int     rows_ahead_urgent;
+    int     rows_urgent_most;
 
     function new();
       rows_ahead_normal = 74;
       rows_ahead_urgent = 10;
+      rows_urgent_most = 73;
       reset(0);
     endfunction
 
@@ -136,6 +138,11 @@ package alb_model_pkg;
         return 0;
       needed = (urgent[k][i] ? rows_ahead_urgent : rows_ahead_normal)
              + count_after(urgent_times, start_min[k][i] - 4096, t);
+
+      // Urgent rows are served round robin, so an urgent row waits for the
+      // other 63 at most, however often their flags are set again.
+      if (urgent[k][i] && needed > rows_urgent_most)
+        needed = rows_urgent_most;
       return count_after(slot_times, start_max[k][i], t) >= needed;
     endfunction
 

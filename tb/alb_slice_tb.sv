@@ -142,6 +142,10 @@ module alb_slice_tb;
   bit     pin_reset;
   bit     models_running;
   int     max_latency;
+  string  phase_name;          // test run after the host test, or empty
+  int     phase_errors_from;   // error count when the phase began
+  longint host_splits;         // flowlet set states of the host test, which the reset clears
+  longint host_dropped;
 
   // latency is counted from the capturing edge (end of the presenting cycle)
   // to the edge that puts the path beat on the pins
@@ -177,6 +181,8 @@ module alb_slice_tb;
   // MESSAGES
   function void fail(string text);
     error_count++;
+    if (phase_name != "")
+      text = {phase_name, ": ", text};
     if (error_count <= error_print_limit)
       $display("ERROR %0d: %s", now, text);
   endfunction
@@ -194,6 +200,7 @@ module alb_slice_tb;
   int        gen_mode [4];            // 0 off, 1 line rate, 2 load per 1024
   int        gen_load [4];
   longint    gen_phase;
+  int        gen_shift [4];           // lane's own phase of its idle cycle, 0 to 125
   bit [31:0] flow_hash [4][$];
   int        flow_dest [4][$];
   bit [31:0] flow_cand [4][$];
@@ -272,6 +279,21 @@ module alb_slice_tb;
   longint    hold_to;
   bit        judge;
 
+  // PROBER RULE CHECKER
+  bit        rule_on;
+  bit [63:0] rule_old;
+  bit [63:0] rule_new;
+  longint    rule_switch_lo;          // first request cycle that may follow the new set
+  longint    rule_switch_hi;          // first request cycle that must follow it
+  longint    rule_accept;
+  bit        rule_any;
+  longint    rule_handshake;
+  int        rule_interval;
+  int        rule_dest;
+  int        rule_path;
+  longint    rule_requests;
+  longint    rule_writes;
+
   // HELPERS
   function int rand_range(int low, int high);
     return low + int'($urandom % (high - low + 1));
@@ -333,6 +355,7 @@ module alb_slice_tb;
     commit_value.delete();
     for (int l = 0; l < 4; l++)
       presented_cycle[l].delete();
+    rule_on = 0;
   endfunction
 
   function void restart_models(longint t);
@@ -367,6 +390,41 @@ module alb_slice_tb;
       end
     end
     models_running = 1;
+  endfunction
+
+  // agents as a run starts them
+  function void default_agents();
+    random_inputs = 0;
+    len_mix = 0;
+    fresh_flows = 0;
+    fixed_length = -1;
+    gen_phase = 0;
+    tm_ready_mode = 0;
+    tm_ready_percent = 100;
+    tm_jitter = 0;
+    tm_word_mode = 0;
+    qd_next = 0;
+    qd_random_period = 0;
+    cfg_out_ready_percent = 100;
+    hold_from = -1;
+    hold_to = -1;
+    clear_flows();
+    for (int l = 0; l < 4; l++) begin
+      gen_mode[l] = 0;
+      gen_load[l] = 0;
+      gen_shift[l] = 0;
+      manual_valid[l] = 0;
+      for (int t = 0; t < 256; t++)
+        expect_path[l][t] = -1;
+    end
+    for (int k = 0; k < 2048; k++) begin
+      tm_silent_from[k] = -1;
+      tm_silent_to[k] = -1;
+      last_issue_time[k] = -100;
+      last_reply_time[k] = -100;
+    end
+    for (int p = 0; p < 32; p++)
+      tm_rtt[p] = 200;
   endfunction
 
   function void record_history();
@@ -558,6 +616,140 @@ module alb_slice_tb;
     end
   endfunction
 
+  // PROBER RULES AROUND ENABLE WRITES
+  // A request presented in cycle x is formed from the enable set in force in
+  // cycle x - 1. The bench knows a write's switch only to lie between the
+  // packet and its response, so each cycle narrows it: a cycle that only the
+  // old set explains puts the switch later, one that only the new set
+  // explains puts it earlier, and a cycle that neither explains fails.
+  function void start_prober_rules();
+    rule_on = 1;
+    rule_old = reg_dest_enable;
+    rule_new = reg_dest_enable;
+    rule_switch_lo = now;
+    rule_switch_hi = now;
+    rule_accept = now;
+    rule_any = monitor.any_handshake;
+    rule_handshake = monitor.last_handshake;
+    rule_interval = reg_probe_control & 'hFFFF;
+    rule_dest = monitor.last_dest;
+    rule_path = monitor.last_path;
+    rule_requests = 0;
+    rule_writes = 0;
+  endfunction
+
+  // next request under an enable set, or -1
+  function void rule_next(bit [63:0] set, output int d, output int p);
+    d = -1;
+    p = 0;
+    if (set == 0)
+      return;
+    if (!rule_any) begin
+      for (int i = 63; i >= 0; i--) begin
+        if (set[i])
+          d = i;
+      end
+      return;
+    end
+    if (rule_path < 31 && set[rule_dest]) begin
+      d = rule_dest;
+      p = rule_path + 1;
+      return;
+    end
+    for (int i = 1; i <= 64; i++) begin
+      if (set[(rule_dest + i) & 63]) begin
+        d = (rule_dest + i) & 63;
+        return;
+      end
+    end
+  endfunction
+
+  function bit rule_due(bit [63:0] set, longint x);
+    return set != 0 && (!rule_any || x >= rule_handshake + rule_interval);
+  endfunction
+
+  function bit rule_explains(bit [63:0] set, longint x, bit seen, int d, int p);
+    int expect_dest;
+    int expect_path;
+    if (!seen)
+      return !rule_due(set, x);
+    rule_next(set, expect_dest, expect_path);
+    return rule_due(set, x) && d == expect_dest && p == expect_path;
+  endfunction
+
+  function string rule_expected(bit [63:0] set, longint x);
+    int expect_dest;
+    int expect_path;
+    if (!rule_due(set, x))
+      return "no request";
+    rule_next(set, expect_dest, expect_path);
+    return $sformatf("dest %0d path %0d", expect_dest, expect_path);
+  endfunction
+
+  function void check_prober_rules();
+    bit    seen;
+    bit    old_ok;
+    bit    new_ok;
+    int    d;
+    int    p;
+    string seen_text;
+    string last_text;
+
+    // a write taken in the last cycle opens a switch range
+    if (reg_dest_enable != rule_new) begin
+      if (rule_switch_hi >= open_end)
+        fail("bench: DEST_ENABLE written again before the last write was answered");
+      rule_old = rule_new;
+      rule_new = reg_dest_enable;
+      rule_accept = now - 1;
+      rule_switch_lo = now;
+      rule_switch_hi = open_end;
+      rule_writes++;
+    end
+    if (rule_switch_hi >= open_end && packet_response_time > rule_accept)
+      rule_switch_hi = packet_response_time + 1;
+    if (rule_switch_lo > rule_switch_hi) begin
+      fail($sformatf("the requests around the DEST_ENABLE write taken at cycle %0d need a switch after its response at cycle %0d",
+                     rule_accept, rule_switch_hi - 1));
+      rule_switch_lo = rule_switch_hi;
+    end
+
+    // handshake of the last cycle
+    if (monitor.any_handshake && monitor.last_handshake == now - 1) begin
+      rule_any = 1;
+      rule_handshake = now - 1;
+      rule_interval = reg_probe_control & 'hFFFF;
+      rule_dest = monitor.last_dest;
+      rule_path = monitor.last_path;
+    end
+
+    // a request held on the port was judged when it was first presented
+    if (monitor.request_seen && monitor.request_first != now)
+      return;
+    seen = prb_req_valid;
+    d = int'(prb_req_dest);
+    p = int'(prb_req_path);
+    if (seen)
+      rule_requests++;
+    old_ok = now < rule_switch_hi && rule_explains(rule_old, now, seen, d, p);
+    new_ok = now >= rule_switch_lo && rule_explains(rule_new, now, seen, d, p);
+    if (!old_ok && !new_ok) begin
+      seen_text = seen ? $sformatf("dest %0d path %0d", d, p) : "no request";
+      last_text = rule_any ? $sformatf("%0d cycles after the handshake of dest %0d path %0d", now - rule_handshake, rule_dest, rule_path)
+                           : "no request since reset";
+      if (rule_old == rule_new || now >= rule_switch_hi)
+        fail($sformatf("prober at cycle %0d, %s: %s, expected %s (enabled 0x%016x)",
+                       now, last_text, seen_text, rule_expected(rule_new, now), rule_new));
+      else
+        fail($sformatf("prober at cycle %0d, %s: %s, expected %s before the write (0x%016x) or %s after it (0x%016x)",
+                       now, last_text, seen_text, rule_expected(rule_old, now), rule_old, rule_expected(rule_new, now), rule_new));
+    end else if (old_ok && !new_ok && now + 1 > rule_switch_lo) begin
+      rule_switch_lo = now + 1;
+    end else if (new_ok && !old_ok && now < rule_switch_hi) begin
+      rule_switch_hi = now;
+    end
+  endfunction
+
   function void observe();
     // reset as seen at the outputs
     if (reset_low_from >= 0 && now == reset_low_from + 4) begin
@@ -581,6 +773,8 @@ module alb_slice_tb;
     check_lanes();
     monitor.cycle(now);
     check_prober();
+    if (rule_on)
+      check_prober_rules();
     if (now == monitor.init_end_max + 40 && !prb_rsp_ready && reply_time.size() == 0)
       fail("prb_rsp_ready low after initialization with no reply pending");
     record_history();
@@ -612,7 +806,7 @@ module alb_slice_tb;
         manual_valid[l] = 0;
       end else begin
         if (gen_mode[l] == 1)
-          go = ((now - gen_phase) % 126) != 125;
+          go = ((now - gen_phase + gen_shift[l]) % 126) != 125;
         else if (gen_mode[l] == 2)
           go = ($urandom % 1024) < gen_load[l];
         if (go && flow_hash[l].size() > 0) begin
@@ -2877,6 +3071,215 @@ module alb_slice_tb;
     read_word(8, 7, value);
   endtask
 
+  // PHASES
+  // A phase is a further test in the run of a host test. It starts as a run
+  // does, from the agents' first settings and a pin reset of the minimum
+  // length, so it relies on nothing that the host test left behind.
+  task automatic start_phase(string name);
+    // host test ends as a run ends
+    drain();
+    run_cycles(20);
+
+    // first settings and a fresh watchdog
+    default_agents();
+    phase_name = name;
+    phase_errors_from = error_count;
+    max_cycles = now + 120000;
+    $display("phase %s: pin reset at cycle %0d", name, now + 1);
+
+    // The lane models clear their set-state counts when the reset ends, so
+    // the host test's counts are kept for the run's summary.
+    reset_pulse(16);
+    for (int l = 0; l < 4; l++) begin
+      host_splits += lanes[l].count_splits;
+      host_dropped += lanes[l].count_dropped;
+    end
+    run_cycles(8);
+  endtask
+
+  // Paths of destinations 0 to 62 other than path 5 fall silent and answer
+  // again in alternate phases of 20,000 cycles, one of them starting every 20
+  // cycles in shuffled order, so a dead flag of a lower destination changes
+  // about once every ten cycles. Path 5 of destination 63 then falls silent
+  // for good. Its urgent row must still reach every lane within the budget,
+  // or its pinned flowlets keep it.
+  task automatic test_urgent_order();
+    int     flapping [$];
+    int     victim;
+    int     changes;
+    longint flap_from;
+    longint silent_at;
+    longint reference;
+    longint stop_time;
+    real    figure;
+    real    worst;
+    bit     late_seen;
+    longint value;
+
+    // least timeout for 64 destinations at interval 4
+    write_word(8, 4, 2048, 0);
+    write_word(8, 0, (2 << 20) | (3 << 16) | 4, 0);
+    write_word(8, 1, 10753, 0);
+    write_word(8, 2, 'hFFFFFFFF, 0);
+    write_word(8, 3, 'hFFFFFFFF, 0);
+    write_word(8, 1, 10752, 2);
+    for (int p = 0; p < 32; p++)
+      tm_rtt[p] = 300 + 4 * p;
+    tm_rtt[5] = 1;
+    tm_jitter = 3;
+
+    // half the flows for destination 63 with path 5 among their candidates
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 256; i++) begin
+        flow_hash[l].push_back($urandom);
+        if (i % 2 == 0) begin
+          flow_dest[l].push_back(63);
+          flow_cand[l].push_back((32'h1 << 5) | random_mask(12, 31, 3));
+        end else begin
+          flow_dest[l].push_back((i / 2) % 63);
+          flow_cand[l].push_back(random_mask(0, 31, 4));
+        end
+      end
+      gen_mode[l] = 1;
+      gen_shift[l] = 33 * l;
+    end
+    gen_phase = now;
+
+    victim = 63 * 32 + 5;
+    for (int d = 0; d < 63; d++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (p != 5)
+          flapping.push_back(d * 32 + p);
+      end
+    end
+    flapping.shuffle();
+    flap_from = now;
+    silent_at = flap_from + 30000;
+    reference = -1;
+    stop_time = -1;
+    late_seen = 0;
+    while (stop_time < 0 || now < stop_time) begin
+      if ((now - flap_from) % 20 == 0) begin
+        int slot;
+        slot = int'(((now - flap_from) % 40000) / 20);
+        if (slot < flapping.size()) begin
+          tm_silent_from[flapping[slot]] = now;
+          tm_silent_to[flapping[slot]] = now + 20000;
+        end
+      end
+      if (now == silent_at)
+        tm_silent_from[victim] = now;
+
+      // the last reply of path 5 comes within four cycles of its handshake
+      if (now == silent_at + 100) begin
+        reference = monitor.death_reference_of(victim);
+        stop_time = reference + longint'(12000.0 / period_ns);
+      end
+      if (reference >= 0 && !late_seen) begin
+        figure = (real'(last_select[victim]) - real'(reference)) * period_ns / 1000.0;
+        if (figure > 8.0) begin
+          fail($sformatf("path 5 of destination 63 chosen %0.3f us after its probe timeout", figure));
+          late_seen = 1;
+        end
+      end
+      next_cycle();
+    end
+    drain();
+
+    // Printed as text, since a second dead_path_us figure in the run would
+    // replace the host test's.
+    reference = monitor.death_reference_of(victim);
+    worst = (real'(last_select[victim]) - real'(reference)) * period_ns / 1000.0;
+    $display("urgent order: path 5 of destination 63 last chosen %0.3f us after its probe timeout", worst);
+    if (monitor.state[victim] != 2)
+      fail("model: path 5 of destination 63 should have died");
+    if (last_select[victim] <= reference)
+      fail($sformatf("path 5 of destination 63 was last chosen %0.3f us before its probe timeout, so the run tested nothing", -worst));
+    if (worst > 8.0 && !late_seen)
+      fail($sformatf("path 5 of destination 63 chosen %0.3f us after its probe timeout", worst));
+
+    // the dead flags of other rows must have kept changing meanwhile
+    changes = 0;
+    foreach (metrics.urgent_times[i]) begin
+      if (metrics.urgent_times[i] > reference && metrics.urgent_times[i] <= stop_time)
+        changes++;
+    end
+    $display("urgent order: %0d dead-flag changes from the timeout to the end, one per %0.1f cycles",
+             changes, real'(stop_time - reference) / real'(changes > 0 ? changes : 1));
+    if (changes * 20 < stop_time - reference)
+      fail($sformatf("only %0d dead-flag changes in the %0d cycles after the timeout, fewer than one per 20",
+                     changes, stop_time - reference));
+    read_word(8, 7, value);
+  endtask
+
+  // One DEST_ENABLE_LO write while the prober is inside destination 23, sent
+  // offset cycles after the handshake of its path 0, then the usual set
+  // again. Offsets 0 to interval - 1 put the switch once in each cycle
+  // between two requests, so one of them applies it in the cycle before a
+  // request is due.
+  task automatic leave_destination(int offset, bit [31:0] usual, bit [31:0] changed);
+    while (!(monitor.last_handshake == now && monitor.last_dest == 23 && monitor.last_path == 0))
+      next_cycle();
+    run_cycles(offset);
+    write_word(8, 2, changed, 0);
+    write_word(8, 2, usual, 0);
+  endtask
+
+  task automatic enable_sweep(int interval);
+    bit [31:0] low;
+    bit [31:0] high;
+    high = (32'h1 << (40 - 32)) | (32'h1 << (41 - 32));
+    low = (32'h1 << 10) | (32'h1 << 23);
+    write_word(8, 2, low, 0);
+    write_word(8, 3, high, 0);
+    for (int offset = 0; offset < interval; offset++)
+      leave_destination(offset, low, (32'h1 << 10) | (32'h1 << 25) | (32'h1 << 26));
+    low = (32'h1 << 10) | (32'h1 << 23) | (32'h1 << 30);
+    write_word(8, 2, low, 0);
+    for (int offset = 0; offset < interval; offset++)
+      leave_destination(offset, low, (32'h1 << 10) | (32'h1 << 25));
+  endtask
+
+  // Requests against the enable set in force at every cycle: the first one
+  // after reset, a time with no destination enabled, and destinations
+  // disabled while their paths are probed, at intervals 5 and 16.
+  task automatic test_prober_enable();
+    max_cycles = now + 200000;
+    for (int p = 0; p < 32; p++)
+      tm_rtt[p] = 12 + p % 8;
+    tm_jitter = 5;
+    while (now < monitor.init_end_max + 8)
+      next_cycle();
+    write_word(8, 4, 400, 0);
+    write_word(8, 1, 30000, 0);
+    write_word(8, 0, (2 << 20) | (4 << 16) | 5, 0);
+    start_prober_rules();
+
+    // first request after reset, then none enabled for a while
+    write_word(8, 3, 'hFFFFFFFF, 0);
+    run_cycles(600);
+    write_word(8, 3, 0, 0);
+    run_cycles(200);
+    write_word(8, 3, 'hFFFFFFFF, 0);
+    run_cycles(300);
+    enable_sweep(5);
+
+    // interval 16, written with no destination enabled
+    write_word(8, 2, 0, 0);
+    write_word(8, 3, 0, 0);
+    write_word(8, 0, (2 << 20) | (4 << 16) | 16, 0);
+    run_cycles(100);
+    write_word(8, 3, 'hFFFFFFFF, 0);
+    run_cycles(1000);
+    enable_sweep(16);
+    run_cycles(200);
+
+    $display("prober rules: %0d requests judged across %0d DEST_ENABLE writes", rule_requests, rule_writes);
+    if (rule_requests < 1000)
+      fail($sformatf("only %0d requests were judged against the prober's rules", rule_requests));
+    rule_on = 0;
+  endtask
+
   // END OF A RUN
   function void finish_run();
     $display("FIGURE latency_cycles %0d", max_latency);
@@ -2886,11 +3289,14 @@ module alb_slice_tb;
              lanes[0].exact_nonzero + lanes[1].exact_nonzero + lanes[2].exact_nonzero + lanes[3].exact_nonzero,
              explicit_checks);
     $display("flowlet set states: %0d scrub splits, %0d states dropped by a later decision",
-             lanes[0].count_splits + lanes[1].count_splits + lanes[2].count_splits + lanes[3].count_splits,
-             lanes[0].count_dropped + lanes[1].count_dropped + lanes[2].count_dropped + lanes[3].count_dropped);
+             host_splits + lanes[0].count_splits + lanes[1].count_splits + lanes[2].count_splits + lanes[3].count_splits,
+             host_dropped + lanes[0].count_dropped + lanes[1].count_dropped + lanes[2].count_dropped + lanes[3].count_dropped);
     if (max_latency > 8)
       fail($sformatf("descriptor-to-path latency of %0d cycles", max_latency));
-    if (error_count > 0)
+    if (phase_name != "" && error_count > phase_errors_from)
+      $display("BENCH FAIL %s: %0d errors, %0d of them in phase %s", test_name, error_count,
+               error_count - phase_errors_from, phase_name);
+    else if (error_count > 0)
       $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     else
       $display("BENCH PASS");
@@ -2918,46 +3324,26 @@ module alb_slice_tb;
     models_running = 0;
     max_latency = 0;
     explicit_checks = 0;
-    random_inputs = 0;
-    len_mix = 0;
-    fresh_flows = 0;
-    fixed_length = -1;
-    gen_phase = 0;
-    tm_ready_mode = 0;
-    tm_ready_percent = 100;
-    tm_jitter = 0;
-    tm_word_mode = 0;
-    qd_next = 0;
-    qd_random_period = 0;
-    cfg_out_ready_percent = 100;
+    phase_name = "";
+    phase_errors_from = 0;
+    host_splits = 0;
+    host_dropped = 0;
+    default_agents();
     cfg_busy = 0;
     refused_monitor_words = 0;
     packet_checked = 1;
     judge = 1;
+    rule_on = 0;
     rise_from = -1;
     rise_to = -1;
-    hold_from = -1;
-    hold_to = -1;
     for (int l = 0; l < 4; l++) begin
-      gen_mode[l] = 0;
-      gen_load[l] = 0;
       next_tag[l] = 0;
-      manual_valid[l] = 0;
-      for (int t = 0; t < 256; t++)
-        expect_path[l][t] = -1;
       seen_beats[l] = 0;
     end
-    for (int k = 0; k < 2048; k++) begin
-      tm_silent_from[k] = -1;
-      tm_silent_to[k] = -1;
+    for (int k = 0; k < 2048; k++)
       last_select[k] = -1;
-      last_issue_time[k] = -100;
-      last_reply_time[k] = -100;
-    end
     same_entry_meetings = 0;
     word_meetings = 0;
-    for (int p = 0; p < 32; p++)
-      tm_rtt[p] = 200;
 
     // quiet inputs and the pin reset from time zero
     rst_n = 1'b0;
@@ -3001,11 +3387,19 @@ module alb_slice_tb;
       "word":       test_word();
       "schedule":   test_schedule();
       "stall":      test_stall();
-      "config":     test_config();
+      "config": begin
+        test_config();
+        start_phase("prober_enable");
+        test_prober_enable();
+      end
       "queue":      test_queue();
       "reset":      test_reset();
       "random":     test_random();
-      "retry_drops": test_retry_drops();
+      "retry_drops": begin
+        test_retry_drops();
+        start_phase("urgent_order");
+        test_urgent_order();
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     run_cycles(20);
