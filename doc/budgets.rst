@@ -8,15 +8,15 @@ delay counted from the mean clock arrival at the registers, with a BUFx4
 driver on inputs and the stated load on outputs. In shift mode every port
 gets 4 ns of the 10 ns period.
 
-These were set at RTL freeze, and two groups have changed since, each once.
-The monitor's minimum input delays, 0 ps at RTL freeze, were set from flat
-timing once (Monitor minimum input budgets, below).
-The monitor's scan pins were raised after slice_final_03 missed a scan output
-(Derivation), and the monitor was rebuilt with them in monitor_final_04. The
-lane was rebudgeted once from the worst context at each port across its four
-placements after the first flat timing. The last section records its old and
-new budgets with the slack in each placement. The lane was rebuilt with them
-in lane_final_03, and its budgets have been frozen since.
+Every group that meets a slice pin takes the delay that the top adds in
+context, on top of the slice's own budget. The lane's groups take the worst
+external delay measured in context on the same path, rounded up to 10 ps,
+plus 25 ps. The monitor's south ports take the slice's 420 ps plus the top's
+port buffer and its wire. Both partitions and the slice were built and
+signed off against these budgets (lane_final_09, monitor_final_12,
+slice_final_14), and the figures were measured again on those layouts
+(Budgets in context, below). The band budgets and the monitor's scan pins
+follow the Derivation section.
 
 Lane
 ----
@@ -29,25 +29,35 @@ Lane
      - Faces
      - Budget (ps)
      - Load (fF)
-   * - ``dsc_*``, ``path_*``
+   * - ``dsc_*``
      - north
-     - the slice's descriptor and path pins, through one top buffer
-     - 300
+     - the slice's descriptor pins, through one top buffer
+     - 425
+     - 4 (driver BUFx4)
+   * - ``path_*``
+     - north
+     - the slice's path pins, through one top buffer
+     - 360
      - 4
-   * - ``scan_in*``, ``scan_out*``
+   * - ``scan_in*``
      - north
      - the slice's scan pins
-     - 450
+     - 575
+     - 10 (driver BUFx4)
+   * - ``scan_out*``
+     - north
+     - the slice's scan pins
+     - 510
      - 10
    * - ``mtr_*``, ``cfg_*``, ``rst_n``, ``scan_en`` inputs
      - south
      - registers of the top in the band
-     - 350
-     - 10
+     - 465
+     - 10 (driver BUFx4)
    * - ``mtr_ready``, ``cfg_rsp_*`` outputs
      - south
      - registers of the top in the band
-     - 415 since lane_final_03 (350 at RTL freeze)
+     - 415
      - 10
 
 Monitor
@@ -63,8 +73,8 @@ Monitor
      - Load (fF)
    * - ``prb_*``, ``qd_*``
      - south
-     - the slice's probe and queue-depth pins
-     - 420
+     - the slice's probe and queue-depth pins, through one top buffer
+     - 470
      - 10
    * - ``mtr_*``, ``cfg_*``, ``rst_n``, ``scan_en``
      - north
@@ -74,128 +84,200 @@ Monitor
    * - ``scan_in*``, ``scan_out*``
      - north, west end
      - the slice's west scan pins, through 75 um of top wire
-     - 550 since monitor_final_04 (350 at RTL freeze)
+     - 550
      - 10
 
 Derivation
 ----------
 
-The ports that face slice pins take the slice's budget, because the top adds
-only a port buffer and a short wire between them. The band ports face a top
-register a short way off: its clock-to-output and a BUFx4 into 10 fF took
-about 92 ps at SS in OpenSTA, and the band wire and the difference between
-the top's clock arrival and the partition's mean arrival come on top. We give
-the outside 350 ps (42% of the period), which leaves the partition 458 ps
-(833 - 350 - 25 ps of uncertainty) for its own input or output logic, where
-every band port is registered next to its pin.
+The band ports face a top register a short way off. Its clock-to-output and
+a BUFx4 into 10 fF take about 92 ps at SS in OpenSTA, and the band wire and
+the difference between the top's clock arrival and the partition's mean
+arrival come on top. The monitor's band ports take 350 ps (42% of the
+period), which leaves it 458 ps (833 - 350 - 25 ps of uncertainty) for its
+own input or output logic, where every band port is registered next to its
+pin.
 
-The monitor's scan pins started in the band group. They meet the slice's west
-scan pins (450 ps) through about 75 um of top wire and two buffers, which
-took 76 ps at SS at the slice's global route, so with 350 ps the monitor left
-the top too little: the slice missed ``scan_out[27]`` by 3.4 ps in
-slice_final_03, and by 20.5 ps at global route once the partitions were
-balanced to the middle of the top's registers. The monitor's own side was
-272 ps, from a chain's last flop with a fanout of four through the port
-buffer. The scan pins now take 450 + 76 ps, rounded up to 550 ps, which
-leaves the monitor 258 ps, and the monitor was rebuilt with it
-(monitor_final_04).
+The monitor's scan pins meet the slice's west scan pins (450 ps) through
+about 75 um of top wire and two buffers, which took 76 ps at SS at the
+slice's global route. With the band's 350 ps the slice missed
+``scan_out[27]`` by 3.4 ps in slice_final_03. They take 450 + 76 ps, rounded
+up to 550 ps, which leaves the monitor 258 ps.
 
-Lane rebudget from flat timing
-------------------------------
+The monitor's south ports meet the slice's probe and queue-depth pins
+through one port buffer of the top. On release 1.1's worst flat setup path
+(``prb_req_dest[0]``, slice_final_13) the buffer and its wire took 43.3 ps at
+SS, so these ports take 420 + 43.3 ps, rounded up to 470 ps.
 
-Flat timing ran on the final netlists and parasitics of all levels
-(slice_final_03, with lane_final_02 and monitor_final_03), and
-``scripts/lane_budget.tcl`` measured each lane port group alone and in each
-of the four placements, setup at SS in functional mode. The external delay
-that a placement uses is estimated as the budget plus the slack alone minus
-the slack in context, on the worst path through the group's pins; the
-same-path column takes, for each pin, the worst path in context and the
-slack of that same path alone. The proposed budget is the worst external
-delay rounded up to 10 ps plus 25 ps, held to the slice's own budget for a
-group that meets a slice pin.
+The lane's budgets come from flat timing with scripts/lane_budget.tcl,
+which times the slice flat at SS in functional mode and the lane alone, for
+each lane port group and each of the four placements. The external delay
+that a placement uses is the budget plus the slack alone minus the slack in
+context, on the same path: for each pin, the worst path in context and the
+slack of that path alone. The first flat timing (slice_final_03, with
+lane_final_02 and monitor_final_03) gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Old (ps)
+     - Budget then (ps)
+     - External, same path (ps)
+     - Budget by the rule (ps)
+   * - ``dsc_*`` in
+     - 300
+     - 399.3
+     - 425
+   * - ``path_*`` out
+     - 300
+     - 334.6
+     - 360
+   * - ``scan_in*``
+     - 450
+     - 548.0
+     - 575
+   * - ``scan_out*``
+     - 450
+     - 482.8
+     - 510
+   * - band in
+     - 350
+     - 435.3
+     - 465
+   * - band out
+     - 350
+     - 382.0
+     - 415
+
+The descriptor and scan groups use more than the slice's own budget in
+context, because the top adds up to 81 ps of port and hold buffers before a
+lane pin and the slice's port delays count from a top register's clock
+arrival rather than the lane's mean. The band-input figure of that run was
+built from two different paths, while ``cfg_req_data`` of every lane was
+driven from one register of the monitor's link (synthesis had merged the
+five links' request-data registers, which now keep their own two stages).
+It stands as the budget, and the figure measured on the current layouts is
+in the next section.
+
+Budgets in context
+------------------
+
+Flat timing of slice_final_14 with lane_final_09 and monitor_final_12, the
+layouts built against the budgets above, was measured with
+scripts/lane_budget.tcl (the monitor with ``BUDGET_PARTITION=alb_monitor``).
+Slack is setup at SS in functional mode, alone under the partition's own
+constraints and in each placement. The external delay is the worst over all
+pins and placements of the same-path figure. The reports are in
+runs/lane_budget_context.rst and runs/monitor_budget_context.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget (ps)
      - Slack alone
      - u_lane0
      - u_lane1
      - u_lane2
      - u_lane3
      - External, same path
-     - New (ps)
-   * - ``dsc_*`` in
-     - 300
-     - 288.4
-     - 219.5
-     - 220.0
-     - 221.7
-     - 220.9
-     - 399.3
-     - 300
-   * - ``path_*`` out
-     - 300
-     - 321.5
-     - 293.3
-     - 292.8
-     - 287.2
-     - 291.7
-     - 334.6
-     - 300
-   * - ``scan_in*``
-     - 450
-     - 151.0
-     - 71.7
-     - 72.3
-     - 77.0
-     - 72.9
-     - 548.0
-     - 450
-   * - ``scan_out*``
-     - 450
-     - 170.0
-     - 143.3
-     - 142.7
-     - 137.3
-     - 141.7
-     - 482.8
-     - 450
-   * - band in
-     - 350
-     - 66.6
-     - 315.4
-     - 323.1
-     - 267.2
-     - 209.7
-     - 435.3
-     - 350
-   * - band out
-     - 350
-     - 307.3
-     - 275.3
-     - 350.4
-     - 418.0
-     - 350.5
-     - 382.0
+     - Covered
+   * - ``dsc_*`` in (300 before)
+     - 425
+     - 180.4
+     - 222.7
+     - 224.1
+     - 224.6
+     - 223.0
+     - 387.9 (``dsc_cand[9]``, u_lane0)
+     - yes, 37.1 ps to spare
+   * - ``path_*`` out (300 before)
+     - 360
+     - 248.6
+     - 285.9
+     - 284.6
+     - 279.0
+     - 280.7
+     - 330.3 (``path_none``, u_lane2)
+     - yes, 29.7 ps to spare
+   * - ``scan_in*`` (450 before)
+     - 575
+     - 33.5
+     - 80.7
+     - 81.5
+     - 73.0
+     - 75.9
+     - 566.0 (``scan_in[3]``, u_lane0)
+     - yes, 9.0 ps to spare
+   * - ``scan_out*`` (450 before)
+     - 510
+     - 81.4
+     - 130.0
+     - 128.7
+     - 123.3
+     - 124.9
+     - 473.2 (``scan_out[4]``, u_lane2)
+     - yes, 36.8 ps to spare
+   * - band in (350 before)
+     - 465
+     - 35.1
+     - 320.3
+     - 336.1
+     - 368.6
+     - 272.6
+     - 255.7 (``mtr_beat[1]``, u_lane3)
+     - yes, 209.3 ps to spare
+   * - band out (415 before)
      - 415
+     - 225.7
+     - 322.6
+     - 372.8
+     - 406.9
+     - 443.6
+     - 318.0 (``mtr_ready``, u_lane0)
+     - yes, 97.0 ps to spare
 
-Every group meets setup in every placement, and flat hold is at least
-16.4 ps on every lane pin. The descriptor and scan groups use more than
-their budget in context (up to 399 and 548 ps), because the top adds up to
-81 ps of port and hold buffers before a lane pin and the slice's port delays
-count from a top register's clock arrival rather than the lane's mean; the
-lane covers this today with slack of at least 219 and 71 ps. The band inputs
-stay at 350 ps: their worst path alone is ``mtr_valid`` into a clock-gate
-enable. In that run ``cfg_req_data`` of every lane was driven from one
-register in the monitor's link, because synthesis had merged the equal
-request-data registers of the five links; the links now keep their own two
-stages (rtl/alb_top_regbus.v), as the specification gives.
+.. list-table::
+   :header-rows: 1
 
-The new band-output budget is in constraints/alb_lane.sdc and in the lane's
-sign-off configuration, and the lane was rebuilt with it (lane_final_03).
-The lane constraints are frozen from then on.
+   * - Group
+     - Budget (ps)
+     - Slack alone
+     - u_monitor
+     - External, same path
+     - Covered
+   * - south inputs (420 before)
+     - 470
+     - 96.3
+     - 87.5
+     - 507.2 (``prb_rsp_dest[1]``)
+     - no, 37.2 ps short
+   * - south outputs (420 before)
+     - 470
+     - 43.1
+     - 58.4
+     - 454.6 (``prb_req_dest[2]``)
+     - yes, 15.4 ps to spare
+
+Every lane group's budget covers its context on the current layouts. The
+band-input figure is 255.7 ps, far under the 435.3 ps of the first flat
+timing, whose figure came from two different paths. The scan inputs keep
+9.0 ps against the 25 ps that the rule adds, and by the rule on these figures
+they would take 595 ps. The lane as built meets that too, since its worst
+scan-input path alone has 33.5 ps at 575 ps.
+
+The monitor's south inputs are a miss. The top puts its hold buffers in
+front of them as well as the port buffer, so their context needs 507.2 ps,
+and the rule gives 535 ps. Each input path's slack alone moves one for one
+with its budget, and the worst is 96.3 ps at 470 ps, so the monitor as built
+would still meet 535 ps with 31.3 ps. Its constraints say 470 ps until the
+monitor and the slice are built again with 535 ps. The south outputs are
+covered, and by the rule they would take 485 ps.
+
+In flat hold at FF every group passes in every placement (9.8 ps at the
+least, on ``dsc_*``). The context takes 6.2 ps (descriptor inputs) and
+38.1 ps (band outputs) more hold than the lane's 0 ps minimum budgets allow
+for, which the lane's own hold slack covers (16.0 and 54.0 ps alone).
 
 Monitor minimum input budgets
 -----------------------------

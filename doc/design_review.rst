@@ -20,8 +20,10 @@ Findings 20 and 21 come from the review of finding 17's change, which worked
 cases from the requirements and the plan alone. Findings 22 to 24 come from
 the signed-off layouts: flat timing's margin, the hold-buffer counts and the
 power; finding 25 from the slice's clock arrivals at each stage of its flow;
-findings 26 and 27 from the trials on release 1.1's build. Later changes to
-the architecture get the same review.
+findings 26 and 27 from the trials on release 1.1's build. Findings 28 to 30
+come from cases worked from the requirements against the RTL and the budget
+table after release 1.1. Later changes to the architecture get the same
+review.
 
 Sections named in the table are those of the Kaposvar-ALB slice
 specification. Bench runs are named as in the testbench. The status gives the result and the run that made it, or what has not been
@@ -424,6 +426,69 @@ Findings
      - fixed at head, in no release yet: slice_trial_19 SIGNOFF PASS,
        sign-off setup +28.2 ps and hold +9.6 ps, flat setup +20.6 ps and
        hold +7.6 ps, 951 top hold buffers. The next release run builds it
+   * - 28
+     - With PROBE_TIMEOUT at its least (10,753), every lane at line rate and
+       dead flags of destinations 0 to 62 changing about once every ten
+       cycles, path 5 of destination 63 was still chosen 26.8 us after its
+       probe timeout. The stream took the lowest urgent destination, so
+       urgent rows of lower destinations set again faster than the lanes
+       drain rows (one per 126 cycles) held back a higher destination's
+       urgent row, and every round-robin row, without bound. The Dead-path
+       budget counted only the 64 urgent rows of one death.
+     - high
+     - Urgent rows are served round robin: the lowest urgent destination
+       above the last urgent row started, else the lowest
+       (rtl/alb_monitor_stream.v; Metric stream, Dead-path budget). An urgent
+       row waits for at most the 63 others and the two rows on the way. The
+       model settles an urgent version within ten row slots plus the urgent
+       rows read meanwhile, and never later than 73.
+     - Run retry_drops, phase urgent_order, which fails on the RTL before
+       the repair, and run dead_line
+     - fixed at head, in no release yet: run retry_drops passes, with path 5
+       of destination 63 last chosen 2.207 us after its timeout, and fails on
+       the RTL before the repair (runs/monitor_repairs_01.rst). dead_line
+       reads 6.653 us
+   * - 29
+     - With DEST_ENABLE_LO written from {10, 23} to {10, 25, 26} while the
+       prober was inside destination 23, so that the new set applied one
+       cycle before the next request was due, the request went to
+       destination 40 and 25 waited a whole round. From {10, 23, 30} to
+       {10, 25} no request came in its cycle. After a time with no
+       destination enabled, the first request went to 63 whenever 63 was
+       enabled. The next destination was registered from the previous
+       cycle's enable set, and held 63 while none was enabled.
+     - low
+     - The prober takes its next destination from the enable set in force
+       in the cycle of the request (rtl/alb_monitor_prober.v; Probes and
+       replies).
+     - Run config, phase prober_enable, which fails on the RTL before the
+       repair
+     - fixed at head, in no release yet: run config passes with 5,282
+       requests judged across 96 enable writes, and fails on the RTL before
+       the repair (runs/monitor_repairs_01.rst)
+   * - 30
+     - The lane's descriptor, path and scan groups were held to the slice's
+       own budgets, while the top adds port and hold buffers and clock skew
+       before a lane pin: same-path external delays in context of 399.3
+       (dsc), 334.6 (path), 548.0 (scan_in) and 482.8 ps (scan_out) against
+       300, 300, 450 and 450 ps. The band inputs kept 350 ps on a figure of
+       435.3 ps. The monitor's south ports had the slice's 420 ps, without
+       the top's port buffer (42.5 ps at SS on release 1.1's worst flat
+       path). Flat timing passed only on the partitions' spare slack.
+     - medium
+     - Every lane group takes the rule's budget without a cap (425, 360,
+       575, 510, 465 and 415 ps), the monitor's south ports 470 ps (the
+       slice's 420 ps plus the top's buffer and wire), and both partitions
+       and the slice are built and signed off against them. The figures are
+       measured again in context on the new layouts (doc/budgets.rst).
+     - Sign-off of every level, flat timing and scripts/lane_budget.tcl on
+       the new layouts
+     - open for the monitor's south inputs. On lane_final_09, monitor_final_12
+       and slice_final_14 every lane group covers its context (9.0 to
+       209.3 ps to spare) and the monitor's south outputs do (15.4 ps), but
+       the south inputs use 507.2 ps against 470 ps, since the top pads them
+       with hold buffers too. The rule gives 535 ps, which needs the monitor
+       and the slice built again (runs/budgets_context_01.rst)
 
 Numbers rechecked
 -----------------

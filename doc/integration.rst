@@ -9,13 +9,14 @@ notes give what the chip team needs to place, supply, clock, configure and
 test it. Ports and registers are described in the Kaposvar-ALB interface, and
 the function in the Kaposvar-ALB slice specification.
 
-Layout figures come from the final layouts of release 1.1, lane_final_08,
-monitor_final_11 and slice_final_13, built in the clean clone of
-runs/signoff_clean_05.rst. The outlines, pins, clock
-insertion delays and scan chains were read from each level's final
-database, netlist and parasitics with OpenROAD and OpenSTA sessions that
-only read them. Power
-and IR figures are those of each level's sign-off.
+Layout figures come from the final layouts lane_final_09, monitor_final_12
+and slice_final_14, built at head in the working checkout and signed off at
+every level. These layouts are in no release yet, and release 1.1 (commit
+6714baa) carries the figures of lane_final_08, monitor_final_11 and
+slice_final_13. The outlines, pins, clock insertion delays and scan chains
+were read from each level's final database, netlist and parasitics with
+OpenROAD and OpenSTA sessions that only read them. Power and IR figures are
+those of each level's sign-off.
 
 Outline
 -------
@@ -32,27 +33,26 @@ Outline
      - 74.205 x 147.870
      - 10,972.7
      - 11,044 at most
-     - lane_final_08
+     - lane_final_09
    * - ``alb_monitor``
      - 179.977 x 60.346
      - 10,860.9
      - 10,861 at most
-     - monitor_final_11
+     - monitor_final_12
    * - ``alb_slice``
      - 327.360 x 220.590
      - 72,212.3
      - 72,511 at most
-     - slice_final_13
+     - slice_final_14
 
 The die sizes are those of each level's final database. The lane is
 smaller than in lane_final_05 (74.443 x 148.346 um), because its synthesis
 gave fewer cells at the same starting utilization. The monitor keeps its
 outline through a fixed die size in its configuration. With the sweep
 marks it started at 61.0% utilization against the planned 56%
-(monitor_final_07); since its synthesis puts registers that share an enable
-behind clock gates, it starts at 56.3% (monitor_final_08 to
-monitor_final_11). The slice's
-die follows from the partitions' sizes. Its core is four lane widths and
+(monitor_final_07). Its synthesis now puts registers that share an enable
+behind clock gates, and monitor_final_12 starts at 56.9%. The slice's die
+follows from the partitions' sizes. Its core is four lane widths and
 three 10 um channels wide, and as many whole rows tall as the lane, the
 band, the monitor and the two strips of port buffers need, so it is smaller
 than in slice_final_05 (328.312 x 220.860 um).
@@ -215,7 +215,7 @@ the figure from which the port budgets count. SRAM clock pins and clock gates
 are not counted. Each cell gives the mean, with the earliest and latest flop
 in parentheses.
 
-.. list-table:: From the slice's clock pin (slice_final_13)
+.. list-table:: From the slice's clock pin (slice_final_14)
    :header-rows: 1
 
    * - Flops
@@ -225,55 +225,55 @@ in parentheses.
      - FF, 0.77 V, 0 C (ps)
    * - Slice, every flop
      - 21,061
-     - 531.9 (505.6 to 588.8)
-     - 404.0 (381.1 to 448.6)
-     - 330.6 (309.8 to 367.7)
+     - 531.3 (504.7 to 581.4)
+     - 403.5 (379.7 to 446.2)
+     - 330.2 (307.9 to 368.1)
    * - Slice, the top's own flops
      - 1,422
-     - 539.8 (524.6 to 588.8)
-     - 408.6 (394.8 to 448.6)
-     - 332.9 (320.1 to 367.7)
+     - 540.9 (527.0 to 581.4)
+     - 410.3 (395.8 to 446.2)
+     - 335.1 (320.4 to 368.1)
    * - Slice, flops of ``u_lane0``
      - 3,757
-     - 535.0 (523.9 to 556.1)
-     - 407.7 (396.4 to 420.9)
-     - 334.8 (323.9 to 344.2)
+     - 528.4 (516.1 to 541.4)
+     - 402.0 (391.7 to 412.4)
+     - 329.5 (319.4 to 338.3)
    * - Slice, flops of ``u_lane1``
      - 3,757
-     - 533.9 (522.8 to 555.0)
-     - 406.7 (395.3 to 419.8)
-     - 333.7 (322.8 to 343.2)
+     - 529.6 (517.3 to 542.6)
+     - 403.1 (392.8 to 413.5)
+     - 330.6 (320.5 to 339.4)
    * - Slice, flops of ``u_lane2``
      - 3,757
-     - 530.0 (518.9 to 551.1)
-     - 403.1 (391.8 to 416.3)
-     - 330.4 (319.4 to 339.8)
+     - 534.9 (522.6 to 547.9)
+     - 407.4 (397.0 to 417.8)
+     - 334.4 (324.4 to 343.2)
    * - Slice, flops of ``u_lane3``
      - 3,757
-     - 529.7 (518.6 to 550.7)
-     - 402.8 (391.5 to 415.9)
-     - 330.1 (319.1 to 339.5)
+     - 533.3 (521.0 to 546.3)
+     - 405.8 (395.5 to 416.3)
+     - 333.0 (322.9 to 341.8)
    * - Slice, flops of ``u_monitor``
      - 4,611
-     - 528.5 (505.6 to 542.5)
-     - 398.9 (381.1 to 407.7)
-     - 324.5 (309.8 to 331.7)
+     - 527.7 (504.7 to 541.4)
+     - 397.8 (379.7 to 407.1)
+     - 323.3 (307.9 to 330.0)
 
 These come from ``scripts/clock_insertion.tcl`` in OpenSTA, one
 corner a session, on the final netlists and parasitics of every level, each
 partition's read once for each of its instances, as
 ``scripts/clock_tree_check.tcl`` loads them, and took each flop's arrival as
-the sign-off command's SDC helper takes it. At SS the lanes' flops are
-clocked from 4.8 to 10.1 ps before the mean of the top's own flops and the
-monitor's 11.3 ps before it, since the slice's flow aims the partitions
-12 ps early against a shift that routing makes (runs/slice_recovery_01.rst);
-the top's own flops spread over 64 ps, the latest at 588.8 ps. With the 5%
-OCV derate the mean late arrival over every flop is 567.9 ps at SS,
-430.7 ps at TT and 352.0 ps at FF, which is what the project's own clock
+the sign-off command's SDC helper takes it. The slice's flow aims the
+partitions 12 ps before the mean of the top's own flops, against a shift that
+routing makes (runs/slice_recovery_01.rst). At SS the lanes' flops are
+clocked from 6.0 to 12.5 ps before that mean and the monitor's 13.2 ps before
+it. The top's own flops spread over 54 ps, the latest at 581.4 ps. With the
+5% OCV derate the mean late arrival over every flop is 567.1 ps at SS,
+430.1 ps at TT and 351.5 ps at FF, which is what the project's own clock
 check takes.
 
 The port budgets count from the clock at a register of the top near the mean
-of the top's own flops, which is 539.8 ps after the ``clk`` pin at SS. The
+of the top's own flops, which is 540.9 ps after the ``clk`` pin at SS. The
 chip's tree should therefore reach a slice's ``clk`` pin that much ahead of
 the chip registers that face that slice, so that both sides are clocked
 together. The hand-off Liberty models carry the slice's own tree as
@@ -293,16 +293,16 @@ the partition.
      - SS, 0.63 V, 100 C (ps)
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
-   * - ``alb_lane`` (lane_final_08)
+   * - ``alb_lane`` (lane_final_09)
      - 3,757
-     - 271.5 (260.4 to 292.5)
-     - 202.5 (191.1 to 215.6)
-     - 162.7 (151.8 to 172.1)
-   * - ``alb_monitor`` (monitor_final_11)
+     - 268.8 (256.4 to 281.8)
+     - 200.5 (190.1 to 210.9)
+     - 161.2 (151.2 to 170.0)
+   * - ``alb_monitor`` (monitor_final_12)
      - 4,611
-     - 266.8 (243.9 to 280.7)
-     - 198.9 (181.2 to 207.8)
-     - 160.3 (145.6 to 167.5)
+     - 267.0 (244.0 to 280.8)
+     - 198.6 (180.5 to 207.9)
+     - 159.7 (144.3 to 166.4)
 
 Port budgets
 ------------
@@ -333,8 +333,9 @@ Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see the load shown.
      - 10
 
 In the shift mode every port has 4 ns of the 10 ns period. These budgets are
-the specification's and are fixed. The partitions' own budgets, and the
-lane's one rebudget, are in Kaposvar-ALB port budgets.
+the specification's and are fixed. The partitions' own budgets, against which
+lane_final_09 and monitor_final_12 were built, are in Kaposvar-ALB port
+budgets (Lane and Monitor).
 
 Every slice port except ``clk``, ``scan_en`` and the scan chains is
 registered next to its pin, in the lane for descriptor and path ports, in the
@@ -383,23 +384,27 @@ testbench's workload run at TT.
      - Power (mW)
      - Run
    * - ``alb_lane``
-     - 0.25%
-     - 36.63
-     - lane_final_08
+     - 0.26%
+     - 36.62
+     - lane_final_09
    * - ``alb_monitor``
-     - 0.24%
-     - 24.49
-     - monitor_final_11
+     - 0.25%
+     - 24.50
+     - monitor_final_12
    * - ``alb_slice``
-     - 1.05% on ``VDD``
-     - 175.07
-     - slice_final_13
+     - 1.04% on ``VDD``
+     - 174.86
+     - slice_final_14
+
+The slice's figure counts each lane at 36.62 mW and the monitor at
+24.50 mW from their own sign-off, and the top's own logic takes the
+remaining 3.90 mW.
 
 The slice's IR figure rests on the bump array that the specification
 assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
 ``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
 pads, and the origin is half a pitch (25 um) in from the die's lower-left
-corner. On the die of slice_final_13 (the same as slice_final_09) that gives 35 pads that overlap the
+corner. On the die of slice_final_14 that gives 35 pads that overlap the
 slice, seven columns by five rows, 18 for ``VDD`` and 17 for ``VSS``. The
 fifth row is centred 4.41 um beyond the north edge. Each pad feeds the M9
 straps of its own net at points 2 um apart, wherever a strap's full width
@@ -503,27 +508,27 @@ after the clock tree, so their lengths differ from chain to chain.
    * - 6n to 6n+5 (n = 0 to 3)
      - lane n
      - north, above lane n
-     - 628, 623, 613, 654, 603, 636 (lane_final_08)
+     - 632, 630, 599, 675, 582, 639 (lane_final_09)
    * - 24 to 29
      - monitor
      - west
-     - 775, 734, 793, 773, 797, 739 (monitor_final_11)
+     - 799, 761, 754, 773, 770, 754 (monitor_final_12)
    * - 30 to 33
      - top
      - west
-     - 386, 341, 355, 340 (slice_final_13)
+     - 392, 311, 373, 346 (slice_final_14)
    * - ``scan_en``
      - every chain
      - west
      -
 
 The chains hold 21,061 flops, 3,757 in each lane, 4,611 in the monitor and
-1,422 in the top. The longest chain, 797 flops on bit 28, is within the
+1,422 in the top. The longest chain, 799 flops on bit 24, is within the
 specification's limit of 800. A chain shifts from each flop's inverted
 output (QN) into the next flop's scan input through buffers only, and the
 top adds only buffers between the slice's scan pins and the partitions', so
 a chain with an odd number of flops returns its data inverted. These are
-bits 6n+1, 6n+2 and 6n+4 of every lane, bits 24 and 26 to 29 of the monitor
+bits 6n+2, 6n+3 and 6n+5 of every lane, bits 24, 25 and 27 of the monitor
 and bits 31 and 32 of the top. The hand-off netlist gives the order of every
 chain.
 
@@ -587,17 +592,18 @@ lie within 2 ps of the netlist's.
 The chip places the slice from ``alb_slice.lef``, times it with its Liberty
 models or with its netlist and SPEF, and merges ``alb_slice.gds``. The
 partitions' views, and the budget table, are handed over with it. Every lane
-placement uses the same constraint set, frozen since the lane's rebudget
-(lane_final_03).
+placement uses the same constraint set, the one with which lane_final_09 was
+built and signed off.
 
 The kit's SRAMs have no layout, so their GDS cells are empty (two in the
 lane, one in the monitor). The Liberty models carry no power and no supply
 pins, and one SPEF serves every timing corner, because the kit's extraction
 rules hold one corner.
 
-``make handoff`` built and read back every view of the layouts above in the
-clean clone of release 1.1, commit 6714baa (runs/handoff_06.rst), and those
-of release 1.0 in its own clean checkout (runs/handoff_03.rst).
+``make handoff`` has not yet run on the layouts above. It built and read back
+every view of release 1.1's layouts in the clean clone of commit 6714baa
+(runs/handoff_06.rst), and those of release 1.0 in its own clean checkout
+(runs/handoff_03.rst).
 
 Estimates and open items
 ------------------------
@@ -624,7 +630,7 @@ Not done yet:
   copies to the bump grid,
 * timing of a mirrored copy.
 
-The slice's clock slew, 85.5 ps at SS in release 1.0, is 50.5 ps in release
-1.1 against the project's 60 ps (runs/slice_clock_slew_01.rst,
-runs/signoff_clean_05.rst). The slice's port registers lie up to +29.0 ps
-from the mean of all flops at SS, against 30 ps (runs/slice_recovery_01.rst).
+Two figures of the project's own clock check on slice_final_14 lie close to
+their limits. The slice's clock slew is 51.8 ps at SS against 60 ps, and its
+port registers lie up to 28.5 ps before the mean of all flops at SS, against
+30 ps.

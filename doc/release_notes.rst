@@ -4,24 +4,40 @@ Kaposvar-ALB release notes
 After release 1.1 (at head, in no release)
 ------------------------------------------
 
-Flow changes since 6714baa, each judged on release 1.1's own build in trial
-clones, with every partition signed off in full (runs/partition_recovery_01.rst).
-No release holds them until one ``make signoff`` and one ``make handoff`` from
-a clean checkout, and ``signoff run --release`` on every level, have run.
+Head's layouts are lane_final_09, monitor_final_12 and slice_final_14
+(runs/budgets_context_01.rst). Every level ends in SIGNOFF PASS with its own
+checks passing, and flat timing passes, but they were built in the working
+checkout and no release holds them until one ``make signoff`` and one
+``make handoff`` from a clean checkout, and ``signoff run --release`` on
+every level, have run.
 
-- The partitions' VT swap on the final database wants 25 ps of setup and
-  leaves registers, latches and clock gates alone: the monitor's setup went
-  from +21.8 to +29.2 ps (monitor_trial_12b, SIGNOFF PASS; review finding 26).
-- The lane's routed ECO takes out hold buffers that routing left in surplus,
-  off the port paths: 843 to 822 (lane_trial_09b, SIGNOFF PASS, setup
-  +31.7 ps, hold +11.0 ps).
-- The slice's routed ECO keeps its hold buffers from its slew and setup
-  repairs, and the partitions' hold offsets at the slice are 16 ps as the new
-  views measure (review finding 27). slice_trial_19: SIGNOFF PASS (29
-  checks), 951 top hold buffers, sign-off setup +28.2 ps and hold +9.6 ps,
-  flat setup +20.6 ps and hold +7.6 ps, power 175.05 mW.
-- The final report follows the GDS stage, so that it reads the database
-  after the VT swap.
+Release 1.1's monitor has two faults that head repairs
+(runs/monitor_repairs_01.rst):
+
+- Urgent metric rows went to the lowest urgent destination first, so while
+  dead flags of lower destinations kept changing, a dead path of a higher
+  destination stayed in use without bound (26.8 us after its probe timeout in
+  the case of review finding 28). Urgent rows are now served round robin.
+- The prober chose its next destination from the previous cycle's enable
+  set, so a request could follow the set that an enable write had just
+  replaced, and after a time with no destination enabled it went to
+  destination 63 first (review finding 29).
+
+Port budgets (review finding 30, doc/budgets.rst):
+
+- Every lane group takes the rule's budget from the first flat timing
+  without the slice's cap: descriptor inputs 425 ps, path outputs 360 ps,
+  scan inputs 575 ps, scan outputs 510 ps, band inputs 465 ps, band outputs
+  415 ps. Each covers its context on head's layouts.
+- The monitor's south ports take 470 ps. Their outputs are covered, but the
+  inputs use 507.2 ps in context, which is open.
+
+Flow changes since 6714baa (runs/partition_recovery_01.rst): the
+partitions' VT swap wants 25 ps of setup and leaves registers, latches and
+clock gates alone, the lane's routed ECO takes out surplus hold buffers off
+the port paths, the slice's routed ECO keeps its hold buffers from its setup
+repair, the partitions' hold offsets at the slice are 16 ps, and the final
+report follows the GDS stage.
 
 Release 1.1
 -----------

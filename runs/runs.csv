@@ -113,3 +113,12 @@ lane_trial_09b,alb_lane,final (as lane_trial_09a with the VT swap at 25 ps: 16 c
 slice_trial_17,alb_slice,final (on lane_trial_09 and monitor_trial_12b views with 6714baa's slice flow; 629/731/771 hold buffers; sign-off timing only: hold -2.3 ps on cfg_in_last; flat hold -4.4 ps),25.6,0.0,-0.5,0,,55758,29.5,-2.3,1145.7,-2.3
 slice_trial_18,alb_slice,final (slice_trial_17 from the routed ECO with the hold buffers kept from the setup repair; 771 hold buffers; SIGNOFF PASS 29; power 175.00 mW; flat setup +22.5 ps hold +4.2 ps; own checks pass),25.6,0.0,10.0,0,0,55758,29.3,10.0,1145.9,10.0
 slice_trial_19,alb_slice,final (as slice_trial_18 from the tree step with the partitions' hold offsets at 16 ps; 651/753/951 hold buffers; SIGNOFF PASS 29; power 175.05 mW; flat setup +20.6 ps hold +7.6 ps; own checks pass: port registers +26.5 ps of 30),25.0,0.0,10.1,0,0,55771,28.2,9.6,1137.3,9.6
+lane_place_11,alb_lane,place (budgets in context: dsc 425 path 360 scan 575/510 band in 465 ps),1.9,0.0,-7.9,0,,6392,,,,
+monitor_place_09,alb_monitor,place (round-robin urgent rows; prober's next destination from the enable set in force; south ports 470 ps),2.3,0.0,-8.1,0,,6393,,,,
+lane_grt_09,alb_lane,global route (737 hold buffers),-1.2,-4.5,14.8,0,,6551,,,,
+monitor_grt_12,alb_monitor,global route (411 hold buffers),-1.6,-6.5,5.6,0,,6557,,,,
+lane_final_09,alb_lane,final (budgets in context; 760 hold buffers; SIGNOFF PASS 28; own checks pass; power 36.62 mW; every group covers its context),28.6,0.0,10.3,0,0,6559,28.6,10.7,3732.7,10.7
+monitor_final_12,alb_monitor,final (monitor repairs; south ports 470 ps; 418 hold buffers; SIGNOFF PASS 28; own checks pass; power 24.50 mW; south inputs use 507.2 ps in context),25.8,0.0,7.6,0,0,6563,25.8,7.6,3819.1,7.6
+slice_place_12,alb_slice,place (on lane_final_09 and monitor_final_12 views),58.0,0.0,-41.2,0,,55607,,,,
+slice_grt_14,alb_slice,global route (936 tree-step and 122 global-route hold buffers),0.9,0.0,12.0,0,,55764,,,,
+slice_final_14,alb_slice,final (on lane_final_09 and monitor_final_12; 1110 hold buffers; SIGNOFF PASS 29; own checks pass: port registers -28.5 ps of 30; power 174.86 mW; flat setup +25.8 ps hold +7.6 ps),39.1,0.0,9.8,0,0,55775,37.2,11.3,1310.4,11.3

@@ -56,7 +56,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
   close $file
 
   set settings {}
-  foreach name [lsort [array names ::env CHECK_*]] {
+  foreach name [lsort [concat [array names ::env CHECK_*] [array names ::env BUDGET_*]]] {
     set value $::env($name)
     lappend settings [expr {[regexp {\s} $value] ? "$name=\"$value\"" : "$name=$value"}]
   }
