@@ -339,3 +339,126 @@ Not checked
 * The planted copies were run on the runs named in the table, not on the
   whole list. The flip copy of mutant 19 passes every run of the slice's list
   and run wrap.
+
+Monitor survivor 9
+------------------
+
+With urgent rows served round robin (87736d2) the monitor's draw at the
+default seed left a fifth survivor beside 19, 26, 100 and 107:
+
+::
+
+   survivor 9 (all): rtl/alb_monitor_lowest.v:30: u_stream.u_lowest.vector[0] stuck at 1 in
+   '|vector[8*group +: 8]', in the logic of u_stream.u_lowest.group_any (Yosys's $reduce_or, pin A, bit 0 of 8)
+
+Yosys folds ``found = |group_any`` into one OR over the whole vector before
+the draw, so ``urgent_found`` and ``urgent_any`` are unchanged and the stuck
+bit reaches only the choice of the first group. With urgent flags set but
+none in destinations 0 to 7, ``lowest`` gives 7. The stream uses ``lowest``
+only when no urgent flag lies above the last urgent row started, so at each
+such wrap it reads the row of destination 7 as an urgent row and the lowest
+urgent destination next. Urgent rows keep their order and are late by one
+row at most. Runs dead_line and urgent_order keep flags in destinations 0 to
+7 (path 5 dies everywhere, destinations 0 to 62 flap), and elsewhere the
+wraps are too few for the rows lost there to carry a non-urgent change past
+its window. The monitor's ``mtr_dest`` does change, so the mutant is not
+equivalent. At the slice's ports it shows as a row lost to the round robin
+at each wrap.
+
+A first planted copy that also forced ``found`` to 1 failed run queue at
+once (``ERROR 3426: lane 0 tag 0x65: expected path 16, seen 1``), while the
+mutants check's own build of mutant 9 passed it. The patch
+(``lowest_group_zero_set``) therefore plants the bit in the group choice
+alone, as the mutants check has it. With the bench before the new phase
+that copy passes all twelve runs.
+
+Run queue now ends with a round-robin share phase after a fresh reset. Every
+path of destinations 62 and 63 is timed out, and then no destination is
+enabled. Once the deaths are 4,096 cycles old, so that the model no longer
+counts them, lane 0 sends new flows of destinations 0 to 61 on paths 12 and
+20 in all but one cycle in 32, so it takes one row per row slot. The two
+paths tie and the flows take path 12. The queue code of path 12 then goes to
+0x77, and one dead path of destination 63, later 62, answers every three row
+slots. Each answer makes an urgent row that is reached only by a wrap, so the
+round robin gets two rows in three, and under the mutant one. Once 74 row
+slots plus the urgent changes meanwhile have passed (the specification's
+Metric stream rule, counted as the model counts it), lane 1 sends one new
+flow to each of destinations 0 to 61, and each must take path 20. The model
+judges lane 0's decisions throughout. The bench's generator now takes an
+idle period per lane, 126 cycles unless a test sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run queue
+   * - unplanted
+     - PASS
+   * - planted, bench before the phase
+     - PASS
+   * - planted
+     - FAIL, 86 errors, all in the phase
+   * - mutants check, mutant 9
+     - FAIL, caught by run queue
+
+::
+
+   unplanted   round-robin share: 37 answers of dead paths, queue code in force after 111 row slots with 37 urgent changes
+   planted     lowest_group_zero_set +test=queue: BENCH FAIL queue: 86 errors, 86 of them in phase round_robin_share
+               ERROR 67878: round_robin_share: lane 0 cycle 67878: descriptor tag 0x99 hash 0x618b2bfb dest 32 cand 0x00101000
+               captured at 67871: seen path 12, expected path 20 [... path:rate code/metric 12:00/77  20:00/00 ]
+               ERROR 67905: round_robin_share: lane 1 tag 0x0f: expected path 20, seen      12
+
+The mutants check's log of mutant 9 starts with the same lines. A copy of
+the bench that made lane 1's check earlier (not kept) gives the margin on
+the design: every destination had the new code after 99 row slots, and 2
+still had the old one after 93, against the rule's 111.
+
+A first version ran lane 0 at line rate, one idle cycle in 126, with the
+same margins, and took run queue from 49 us of simulated time to 65 us. One
+idle cycle in 32 gives 57 us. Best of three on this machine, run queue took
+3.53 s of CPU time before the phase, 4.83 s with the first version and
+3.92 s with the kept one.
+
+The copies were built with ``tests/fault_bench.sh`` from a copy of the
+working tree at a75748b with the new bench. The sign-off checks, one at a
+time on a machine loaded by other jobs, then gave:
+
+::
+
+   signoff run signoff/alb_monitor.toml --only lock,design,bench -j 1
+   PASS  bench        15 of 15 items passed, 140 s      rtl_simulation_s 35.8
+   signoff run signoff/alb_slice.toml --only lock,design,bench -j 1
+   PASS  bench        15 of 15 items passed, 130 s      rtl_simulation_s 36.1
+   signoff run signoff/alb_lane.toml --only lock,design,bench -j 1
+   PASS  bench        15 of 15 items passed, 136 s      rtl_simulation_s 30.7
+   signoff run signoff/alb_monitor.toml --only mutants -j 2
+   PASS  mutants      2 of 2 items passed, 600 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - all
+     - 27 of 30 (90.0%)
+     - 28 of 30 (93.3%)
+   * - control
+     - 18 of 20 (90.0%)
+     - 18 of 20 (90.0%)
+
+Only mutant 9 changed verdict. The survivors are the four equivalent
+mutants 19, 26, 100 and 107.
+
+Not checked:
+
+* The twelve runs' time moves with the machine's load. The monitor's took
+  31.8 s in the sign-off run before the phase, and with the first version
+  of the phase one slice bench check took 45 s, over the 40 s that the bench
+  is held to (``the runs took 45 s in all``). The kept phase adds about
+  0.4 s of CPU time.
+* The phase catches a fault that costs the round robin a row at each urgent
+  wrap. An urgent row late by one row is still inside the model's windows.

@@ -201,6 +201,7 @@ module alb_slice_tb;
   int        gen_load [4];
   longint    gen_phase;
   int        gen_shift [4];           // lane's own phase of its idle cycle, 0 to 125
+  int        gen_period [4];          // cycles per idle cycle at line rate, 126 unless a test sets it
   bit [31:0] flow_hash [4][$];
   int        flow_dest [4][$];
   bit [31:0] flow_cand [4][$];
@@ -413,6 +414,7 @@ module alb_slice_tb;
       gen_mode[l] = 0;
       gen_load[l] = 0;
       gen_shift[l] = 0;
+      gen_period[l] = 126;
       manual_valid[l] = 0;
       for (int t = 0; t < 256; t++)
         expect_path[l][t] = -1;
@@ -806,7 +808,7 @@ module alb_slice_tb;
         manual_valid[l] = 0;
       end else begin
         if (gen_mode[l] == 1)
-          go = ((now - gen_phase + gen_shift[l]) % 126) != 125;
+          go = ((now - gen_phase + gen_shift[l]) % gen_period[l]) != gen_period[l] - 1;
         else if (gen_mode[l] == 2)
           go = ($urandom % 1024) < gen_load[l];
         if (go && flow_hash[l].size() > 0) begin
@@ -2819,6 +2821,137 @@ module alb_slice_tb;
     fixed_length = -1;
   endtask
 
+  // Every path of destinations 62 and 63 dies, and later one of them answers
+  // every three row slots, 63 before 62, while lane 0 has one idle cycle in
+  // 32 and so takes one row per slot. The urgent rows then always wrap round
+  // to the lowest urgent destination, and each answer costs one row, so the
+  // round robin keeps two rows in three. A queue-code change of path 12 in
+  // the first of those cycles must reach the rows of all other destinations
+  // within 74 row slots plus the urgent rows read meanwhile. New flows of
+  // paths 12 and 20 tie at first and take path 12, and once the rule's slots
+  // have passed they must take path 20.
+  task automatic test_round_robin_share();
+    bit [31:0] mask;
+    int        answer_list [$];
+    int        answered;
+    int        alive;
+    longint    last_death;
+    longint    change_time;
+    longint    next_answer;
+    int        slots;
+    int        urgent_rows;
+
+    mask = (32'h1 << 12) | (32'h1 << 20);
+    for (int d = 63; d >= 62; d--) begin
+      for (int p = 0; p < 32; p++)
+        answer_list.push_back(d * 32 + p);
+    end
+
+    // DEATHS
+    // Two destinations at interval 4 give a round of 256 cycles, so a
+    // timeout of 900 and a miss limit of 4 keep the configuration rule.
+    while (now < monitor.init_end_max + 8)
+      next_cycle();
+    write_word(8, 4, 100, 0);
+    write_word(8, 0, (2 << 20) | (4 << 16) | 4, 0);
+    write_word(8, 1, 900, 0);
+    foreach (answer_list[i])
+      tm_silent_from[answer_list[i]] = 0;
+    write_word(8, 3, 'hC0000000, 0);
+    alive = answer_list.size();
+    while (alive > 0 && now < monitor.init_end_max + 8000) begin
+      next_cycle();
+      alive = 0;
+      foreach (answer_list[i]) begin
+        if (monitor.state[answer_list[i]] != 2)
+          alive++;
+      end
+    end
+    write_word(8, 3, 0, 0);
+    if (alive > 0)
+      fail($sformatf("bench: %0d paths of destinations 62 and 63 still alive before the answers", alive));
+
+    // The model counts urgent changes from 4096 cycles before a change,
+    // so the deaths must be older than that or they would widen the window.
+    last_death = metrics.urgent_times.size() > 0 ? metrics.urgent_times[metrics.urgent_times.size() - 1] : now;
+    while (now <= last_death + 4096 + 32)
+      next_cycle();
+
+    // ONE ROW PER SLOT
+    // An idle cycle in 32 rather than 126 gives the same row slots in a
+    // quarter of the cycles.
+    clear_flows();
+    fresh_flows = 1;
+    fixed_length = 0;
+    for (int d = 0; d < 62; d++) begin
+      flow_hash[0].push_back(0);
+      flow_dest[0].push_back(d);
+      flow_cand[0].push_back(mask);
+    end
+    gen_phase = now;
+    gen_period[0] = 32;
+    gen_mode[0] = 1;
+    run_cycles(3 * 32);
+
+    // TIED BEFORE THE CHANGE
+    for (int d = 0; d < 62; d++) begin
+      present(1, flow_of(d, 3400), d, mask, 0, 12);
+      next_cycle();
+    end
+    run_cycles(12);
+
+    // CHANGE AND ANSWERS
+    qd_next = 1;
+    qd_next_path = 12;
+    qd_next_depth = 3000;
+    next_cycle();
+    change_time = now;
+    next_answer = now;
+    answered = 0;
+    forever begin
+      if (now >= next_answer && answered < answer_list.size()) begin
+        inject_reply(answer_list[answered] / 32, answer_list[answered] % 32);
+        answered++;
+        next_answer += 3 * 32;
+      end
+
+      // row slots and urgent changes as the model counts them
+      slots = 0;
+      foreach (metrics.slot_times[i]) begin
+        if (metrics.slot_times[i] > change_time + 2)
+          slots++;
+      end
+      urgent_rows = 0;
+      foreach (metrics.urgent_times[i]) begin
+        if (metrics.urgent_times[i] > change_time + 2 - 4096 && metrics.urgent_times[i] <= now)
+          urgent_rows++;
+      end
+      if (slots >= metrics.rows_ahead_normal + urgent_rows)
+        break;
+      if (now > change_time + 40000) begin
+        fail("bench: the row slots of the queue-code change did not pass within 40,000 cycles");
+        break;
+      end
+      next_cycle();
+    end
+
+    // CHANGED IN EVERY ROW
+    for (int d = 0; d < 62; d++) begin
+      present(1, flow_of(d, 3401), d, mask, 0, 20);
+      next_cycle();
+    end
+    run_cycles(12);
+    drain();
+    fresh_flows = 0;
+    fixed_length = -1;
+    clear_flows();
+
+    $display("round-robin share: %0d answers of dead paths, queue code in force after %0d row slots with %0d urgent changes",
+             answered, slots, urgent_rows);
+    if (answered < 30)
+      fail($sformatf("only %0d paths of destinations 62 and 63 answered before the rule's row slots passed", answered));
+  endtask
+
   // accesses right after a reset: ignored in the first three cycles, taken in the fourth
   task automatic check_after_reset(bit config_in_first_cycle);
     bit [63:0] beats [$];
@@ -3392,7 +3525,11 @@ module alb_slice_tb;
         start_phase("prober_enable");
         test_prober_enable();
       end
-      "queue":      test_queue();
+      "queue": begin
+        test_queue();
+        start_phase("round_robin_share");
+        test_round_robin_share();
+      end
       "reset":      test_reset();
       "random":     test_random();
       "retry_drops": begin
