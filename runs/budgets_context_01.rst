@@ -73,9 +73,15 @@ Mutants: lane 100% and 90%, monitor 90% and 90%, slice 96.7% and 100%.
 Coverage at least 98.4% of lines and branches at every level. Static IR
 drop: lane 0.26%, monitor 0.25%, slice 1.04% (``VDD``).
 
-The monitor's draw has one new survivor, mutant 9 in the stream's lowest
-urgent search (runs/mutants_survivors_01.rst). Its other four survivors are
-the equivalents recorded there.
+The monitor's draw had one new survivor, mutant 9 in the stream's lowest
+urgent search. Its other four survivors are the equivalents recorded in
+runs/mutants_survivors_01.rst. A phase added to run queue after these
+sign-off runs (round_robin_share, commit 1702133) kills it, as that record
+shows. With head's bench, ``signoff run signoff/alb_monitor.toml --only
+mutants`` reads 28 of 30 (93.3%) and 18 of 20, and ``--only
+lock,design,bench`` passes at every level (twelve runs in 35.8 s at the
+monitor and 36.1 s at the slice). The recorded sign-offs above ran the bench
+without that phase.
 
 Flat timing (``make slice-flat``, scripts/flat_timing.tcl) passes in both
 modes. Both worst paths lie inside the monitor, no longer on a partition's

@@ -22,8 +22,8 @@ fails before it (runs/monitor_repairs_01.rst):
 - the prober takes its next destination from the enable set in force when
   the request is loaded.
 
-The partitions' port budgets now include what the top adds before their
-pins (doc/budgets.rst). The layouts of head are lane_final_09,
+The partitions' port budgets include what the top adds before their pins
+(doc/budgets.rst). The layouts of head are lane_final_09,
 monitor_final_12 and slice_final_14 (runs/budgets_context_01.rst). Every
 level ends in SIGNOFF PASS, every own check passes, and flat timing passes in
 both modes. The lane's budgets cover their context on every group. The
@@ -60,7 +60,7 @@ their sign-off recorded them in runs/signoff.csv
 | Descriptor to path | 8 cycles or less | 7 | bench, every run |
 | Dead path after the probe timeout | 8.0 us or less | 6.653 us (worst case 7.93 us by derivation) | bench, dead_line; review finding 17 |
 | Dead path while other destinations keep changing | 8.0 us or less | 2.207 us | bench, retry_drops (phase urgent_order); review finding 28 |
-| Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 90%, 90%; slice 96.7%, 100% | signoff mutants |
+| Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 90%; slice 96.7%, 100% | signoff mutants (the monitor with run queue's phase round_robin_share, --only mutants; 90% in its recorded sign-off) |
 | Coverage, lines / branches | 90% / 90% | lane 98.9%, 98.4%; monitor 99.1%, 98.6%; slice 99.5%, 99.2% | signoff coverage |
 | Setup at SS, 833 ps | 0 ps | lane +28.6 ps, monitor +25.8 ps, slice +37.2 ps; flat +25.8 ps | signoff slack; scripts/flat_timing.tcl |
 | Hold at FF | 0 ps | lane +10.7 ps, monitor +7.6 ps, slice +11.3 ps; flat +7.6 ps | signoff slack; scripts/flat_timing.tcl |
