@@ -128,7 +128,11 @@ port buffer and wire, 470 ps.
   behind the top's port buffer and hold buffers) against their 470 ps
   budget. The rule gives 535 ps. The monitor as built would meet it (its worst
   south-input path alone has 96.3 ps at 470 ps), but its constraints and
-  layout must be made again with 535 ps, and the slice on it.
+  layout must be made again with 535 ps, and the slice on it. A trial in a
+  scratch clone, monitor_trial_13 at 535 ps in and 485 ps out, ends in SIGNOFF
+  PASS with setup +28.4 ps and hold +8.1 ps; the slice built on it reads flat
+  setup +28.4 ps and hold +5.0 ps, and was not signed off
+  (runs/monitor_budget_trial_01.rst).
 - No release holds the repairs: one `make signoff` and one `make handoff`
   from a clean checkout, and `signoff run --release` on every level, are
   still to run.
