@@ -79,14 +79,18 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 # 3.4 ps in slice_final_03, so the scan pins take 450 + 76 ps, rounded up to
 # 550 ps, and leave the monitor 258 ps.
 # The south ports meet the slice's probe and queue-depth pins, whose budget
-# is 420 ps, through one top port buffer and its wire: 43.3 ps at SS in flat
-# timing on prb_req_dest[0] (slice_final_13). They take 420 + 43.3 ps, rounded
-# up to 470 ps, so that the top's buffer is inside the budget.
-set south_budget 470
+# is 420 ps, through one top port buffer and its wire, and the inputs also
+# through the top's hold buffers. Each group takes the worst external delay
+# in context on the same path, rounded up to 10 ps, plus 25 ps, as the lane's
+# do (doc/budgets.rst): 507.2 ps gives 535 ps for the inputs and 454.6 ps
+# gives 485 ps for the outputs (slice_final_14).
+set south_in_budget 535
+set south_out_budget 485
 set band_budget 350
 set scan_budget 550
 if {$mode eq "shift"} {
-  set south_budget 4000
+  set south_in_budget 4000
+  set south_out_budget 4000
   set band_budget 4000
   set scan_budget 4000
 }
@@ -112,10 +116,10 @@ set scan_min 0
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay {*}$outside -max $south_budget $probe_inputs
+set_input_delay {*}$outside -max $south_in_budget $probe_inputs
 set_input_delay {*}$outside -min $south_min $probe_inputs
 set_input_delay {*}$outside -min $ready_min [get_ports prb_req_ready]
-set_output_delay {*}$outside -max $south_budget $probe_outputs
+set_output_delay {*}$outside -max $south_out_budget $probe_outputs
 set_output_delay {*}$outside -min 0 $probe_outputs
 
 set_input_delay {*}$outside -max $band_budget $band_inputs

@@ -20,8 +20,8 @@ set groups {
 }
 if {$lane eq "alb_monitor"} {
   set groups {
-    {south_in  in  {prb_req_ready prb_rsp_valid prb_rsp_dest* prb_rsp_path* prb_rsp_stamp* qd_*} south_budget}
-    {south_out out {prb_req_valid prb_req_dest* prb_req_path* prb_req_stamp* prb_rsp_ready}     south_budget}
+    {south_in  in  {prb_req_ready prb_rsp_valid prb_rsp_dest* prb_rsp_path* prb_rsp_stamp* qd_*} south_in_budget}
+    {south_out out {prb_req_valid prb_req_dest* prb_req_path* prb_req_stamp* prb_rsp_ready}     south_out_budget}
   }
 }
 

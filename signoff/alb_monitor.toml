@@ -41,13 +41,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# South edge, over the slice's probe and queue-depth pins: the slice's 420 ps
-# plus the top's port buffer and wire (doc/budgets.rst)
+# South edge, over the slice's probe and queue-depth pins: the worst external
+# delay in context, rounded up to 10 ps, plus 25 ps (doc/budgets.rst)
 [[timing.port]]
 name = ["prb_*", "qd_*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.485]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
