@@ -9,14 +9,12 @@ driver on inputs and the stated load on outputs. In shift mode every port
 gets 4 ns of the 10 ns period.
 
 Every group that meets a slice pin takes the delay that the top adds in
-context, on top of the slice's own budget. The lane's groups take the worst
-external delay measured in context on the same path, rounded up to 10 ps,
-plus 25 ps. The monitor's south ports take the slice's 420 ps plus the top's
-port buffer and its wire. Both partitions and the slice were built and
-signed off against these budgets (lane_final_09, monitor_final_12,
-slice_final_14), and the figures were measured again on those layouts
-(Budgets in context, below). The band budgets and the monitor's scan pins
-follow the Derivation section.
+context, on top of the slice's own budget: the worst external delay measured
+in context on the same path, rounded up to 10 ps, plus 25 ps. Both
+partitions and the slice were built and signed off against these budgets
+(lane_final_09, monitor_final_13, slice_final_15), and the figures were
+measured again on those layouts (Budgets in context, below). The band
+budgets and the monitor's scan pins follow the Derivation section.
 
 Lane
 ----
@@ -71,10 +69,15 @@ Monitor
      - Faces
      - Budget (ps)
      - Load (fF)
-   * - ``prb_*``, ``qd_*``
+   * - ``prb_*``, ``qd_*`` inputs
      - south
-     - the slice's probe and queue-depth pins, through one top buffer
-     - 470
+     - the slice's probe and queue-depth pins, through the top's port and hold buffers
+     - 535
+     - 10 (driver BUFx4)
+   * - ``prb_*`` outputs
+     - south
+     - the slice's probe pins, through one top buffer
+     - 485
      - 10
    * - ``mtr_*``, ``cfg_*``, ``rst_n``, ``scan_en``
      - north
@@ -105,9 +108,11 @@ slice's global route. With the band's 350 ps the slice missed
 up to 550 ps, which leaves the monitor 258 ps.
 
 The monitor's south ports meet the slice's probe and queue-depth pins
-through one port buffer of the top. On release 1.1's worst flat setup path
-(``prb_req_dest[0]``, slice_final_13) the buffer and its wire took 43.3 ps at
-SS, so these ports take 420 + 43.3 ps, rounded up to 470 ps.
+through the top's port buffers, and the inputs also through its hold
+buffers. They first took the slice's 420 ps plus the port buffer and its
+wire (43.3 ps at SS on ``prb_req_dest[0]`` in slice_final_13), 470 ps. On
+slice_final_14 the inputs used 507.2 ps in context and the outputs
+454.6 ps, so by the lane's rule they take 535 and 485 ps.
 
 The lane's budgets come from flat timing with scripts/lane_budget.tcl,
 which times the slice flat at SS in functional mode and the lane alone, for
@@ -162,7 +167,7 @@ in the next section.
 Budgets in context
 ------------------
 
-Flat timing of slice_final_14 with lane_final_09 and monitor_final_12, the
+Flat timing of slice_final_15 with lane_final_09 and monitor_final_13, the
 layouts built against the budgets above, was measured with
 scripts/lane_budget.tcl (the monitor with ``BUDGET_PARTITION=alb_monitor``).
 Slack is setup at SS in functional mode, alone under the partition's own
@@ -185,57 +190,57 @@ runs/lane_budget_context.rst and runs/monitor_budget_context.rst.
    * - ``dsc_*`` in (300 before)
      - 425
      - 180.4
-     - 222.7
-     - 224.1
-     - 224.6
-     - 223.0
-     - 387.9 (``dsc_cand[9]``, u_lane0)
-     - yes, 37.1 ps to spare
+     - 233.3
+     - 232.3
+     - 231.7
+     - 230.2
+     - 387.2 (``dsc_cand[9]``, u_lane3)
+     - yes, 37.8 ps to spare
    * - ``path_*`` out (300 before)
      - 360
      - 248.6
-     - 285.9
-     - 284.6
-     - 279.0
-     - 280.7
-     - 330.3 (``path_none``, u_lane2)
-     - yes, 29.7 ps to spare
+     - 277.2
+     - 278.5
+     - 283.8
+     - 286.1
+     - 332.0 (``path_none``, u_lane0)
+     - yes, 28.0 ps to spare
    * - ``scan_in*`` (450 before)
      - 575
      - 33.5
-     - 80.7
-     - 81.5
-     - 73.0
-     - 75.9
-     - 566.0 (``scan_in[3]``, u_lane0)
-     - yes, 9.0 ps to spare
+     - 89.5
+     - 87.9
+     - 92.5
+     - 90.4
+     - 537.7 (``scan_in[3]``, u_lane3)
+     - yes, 37.3 ps to spare
    * - ``scan_out*`` (450 before)
      - 510
      - 81.4
-     - 130.0
-     - 128.7
-     - 123.3
-     - 124.9
-     - 473.2 (``scan_out[4]``, u_lane2)
-     - yes, 36.8 ps to spare
+     - 121.4
+     - 122.6
+     - 128.1
+     - 130.4
+     - 475.0 (``scan_out[4]``, u_lane0)
+     - yes, 35.0 ps to spare
    * - band in (350 before)
      - 465
      - 35.1
-     - 320.3
-     - 336.1
-     - 368.6
-     - 272.6
-     - 255.7 (``mtr_beat[1]``, u_lane3)
-     - yes, 209.3 ps to spare
+     - 334.7
+     - 367.8
+     - 369.5
+     - 218.3
+     - 303.0 (``mtr_beat[0]``, u_lane3)
+     - yes, 162.0 ps to spare
    * - band out (415 before)
      - 415
      - 225.7
-     - 322.6
-     - 372.8
-     - 406.9
-     - 443.6
-     - 318.0 (``mtr_ready``, u_lane0)
-     - yes, 97.0 ps to spare
+     - 312.0
+     - 363.2
+     - 408.1
+     - 423.2
+     - 328.7 (``mtr_ready``, u_lane0)
+     - yes, 86.3 ps to spare
 
 .. list-table::
    :header-rows: 1
@@ -246,38 +251,38 @@ runs/lane_budget_context.rst and runs/monitor_budget_context.rst.
      - u_monitor
      - External, same path
      - Covered
-   * - south inputs (420 before)
-     - 470
-     - 96.3
-     - 87.5
-     - 507.2 (``prb_rsp_dest[1]``)
-     - no, 37.2 ps short
-   * - south outputs (420 before)
-     - 470
-     - 43.1
-     - 58.4
-     - 454.6 (``prb_req_dest[2]``)
-     - yes, 15.4 ps to spare
+   * - south inputs (420, then 470 before)
+     - 535
+     - 46.9
+     - 104.4
+     - 505.9 (``prb_rsp_dest[1]``)
+     - yes, 29.1 ps to spare
+   * - south outputs (420, then 470 before)
+     - 485
+     - 50.7
+     - 88.8
+     - 453.3 (``prb_req_dest[2]``)
+     - yes, 31.7 ps to spare
 
-Every lane group's budget covers its context on the current layouts. The
-band-input figure is 255.7 ps, far under the 435.3 ps of the first flat
-timing, whose figure came from two different paths. The scan inputs keep
-9.0 ps against the 25 ps that the rule adds, and by the rule on these figures
-they would take 595 ps. The lane as built meets that too, since its worst
-scan-input path alone has 33.5 ps at 575 ps.
+Every group's budget covers its context on the current layouts. By the rule
+on these figures every group but one would keep its budget or take a looser
+one: the same-path budgets come to 415, 365, 565, 505, 335 and 355 ps for the
+lane and 535 and 485 ps for the monitor. The path outputs' figure (365 ps)
+lies 5 ps above their budget (360 ps); they are covered with 28.0 ps to
+spare, and the lane's constraints stay frozen after their one rebudget.
 
-The monitor's south inputs are a miss. The top puts its hold buffers in
-front of them as well as the port buffer, so their context needs 507.2 ps,
-and the rule gives 535 ps. Each input path's slack alone moves one for one
-with its budget, and the worst is 96.3 ps at 470 ps, so the monitor as built
-would still meet 535 ps with 31.3 ps. Its constraints say 470 ps until the
-monitor and the slice are built again with 535 ps. The south outputs are
-covered, and by the rule they would take 485 ps.
+The monitor's south budgets were 470 ps on monitor_final_12, where the
+south inputs used 507.2 ps in context: the top puts its hold buffers in front
+of them as well as the port buffer. By the rule they took 535 ps (inputs) and
+485 ps (outputs), and monitor_final_13 and slice_final_15 were built against
+them.
 
-In flat hold at FF every group passes in every placement (9.8 ps at the
-least, on ``dsc_*``). The context takes 6.2 ps (descriptor inputs) and
-38.1 ps (band outputs) more hold than the lane's 0 ps minimum budgets allow
-for, which the lane's own hold slack covers (16.0 and 54.0 ps alone).
+In flat hold at FF every group passes in every placement (5.0 ps at the
+least, on ``dsc_*`` in u_lane0). The context takes 11.0 ps (descriptor
+inputs), 4.4 ps (scan inputs) and 34.2 ps (band outputs) more hold than the
+lane's 0 ps minimum budgets allow for, which the lane's own hold slack covers
+(16.0, 10.7 and 54.0 ps alone). The monitor's south groups take none: their
+least minimum delays in context are +4.8 ps (inputs) and +1.1 ps (outputs).
 
 Monitor minimum input budgets
 -----------------------------

@@ -477,18 +477,19 @@ Findings
        path). Flat timing passed only on the partitions' spare slack.
      - medium
      - Every lane group takes the rule's budget without a cap (425, 360,
-       575, 510, 465 and 415 ps), the monitor's south ports 470 ps (the
-       slice's 420 ps plus the top's buffer and wire), and both partitions
-       and the slice are built and signed off against them. The figures are
-       measured again in context on the new layouts (doc/budgets.rst).
+       575, 510, 465 and 415 ps). The monitor's south ports took the slice's
+       420 ps plus the top's buffer and wire (470 ps); measured in context,
+       the inputs used 507.2 ps, since the top pads them with hold buffers
+       too, so by the same rule they take 535 ps and the outputs 485 ps.
+       Both partitions and the slice are built and signed off against them,
+       and the figures are measured again in context on the new layouts
+       (doc/budgets.rst).
      - Sign-off of every level, flat timing and scripts/lane_budget.tcl on
        the new layouts
-     - open for the monitor's south inputs. On lane_final_09, monitor_final_12
-       and slice_final_14 every lane group covers its context (9.0 to
-       209.3 ps to spare) and the monitor's south outputs do (15.4 ps), but
-       the south inputs use 507.2 ps against 470 ps, since the top pads them
-       with hold buffers too. The rule gives 535 ps, which needs the monitor
-       and the slice built again (runs/budgets_context_01.rst)
+     - fixed at head, in no release yet: on lane_final_09, monitor_final_13
+       and slice_final_15 every group covers its context, the lane's by
+       28.0 to 162.0 ps and the monitor's south inputs and outputs by 29.1
+       and 31.7 ps (runs/budgets_context_02.rst)
 
 Numbers rechecked
 -----------------

@@ -9,8 +9,8 @@ notes give what the chip team needs to place, supply, clock, configure and
 test it. Ports and registers are described in the Kaposvar-ALB interface, and
 the function in the Kaposvar-ALB slice specification.
 
-Layout figures come from the final layouts lane_final_09, monitor_final_12
-and slice_final_14, built at head in the working checkout and signed off at
+Layout figures come from the final layouts lane_final_09, monitor_final_13
+and slice_final_15, built at head in the working checkout and signed off at
 every level. These layouts are in no release yet, and release 1.1 (commit
 6714baa) carries the figures of lane_final_08, monitor_final_11 and
 slice_final_13. The outlines, pins, clock insertion delays and scan chains
@@ -38,12 +38,12 @@ Outline
      - 179.977 x 60.346
      - 10,860.9
      - 10,861 at most
-     - monitor_final_12
+     - monitor_final_13
    * - ``alb_slice``
      - 327.360 x 220.590
      - 72,212.3
      - 72,511 at most
-     - slice_final_14
+     - slice_final_15
 
 The die sizes are those of each level's final database. The lane is
 smaller than in lane_final_05 (74.443 x 148.346 um), because its synthesis
@@ -51,7 +51,7 @@ gave fewer cells at the same starting utilization. The monitor keeps its
 outline through a fixed die size in its configuration. With the sweep
 marks it started at 61.0% utilization against the planned 56%
 (monitor_final_07). Its synthesis now puts registers that share an enable
-behind clock gates, and monitor_final_12 starts at 56.9%. The slice's die
+behind clock gates, and monitor_final_13 starts at 56.9%. The slice's die
 follows from the partitions' sizes. Its core is four lane widths and
 three 10 um channels wide, and as many whole rows tall as the lane, the
 band, the monitor and the two strips of port buffers need, so it is smaller
@@ -215,7 +215,7 @@ the figure from which the port budgets count. SRAM clock pins and clock gates
 are not counted. Each cell gives the mean, with the earliest and latest flop
 in parentheses.
 
-.. list-table:: From the slice's clock pin (slice_final_14)
+.. list-table:: From the slice's clock pin (slice_final_15)
    :header-rows: 1
 
    * - Flops
@@ -225,39 +225,39 @@ in parentheses.
      - FF, 0.77 V, 0 C (ps)
    * - Slice, every flop
      - 21,061
-     - 531.3 (504.7 to 581.4)
-     - 403.5 (379.7 to 446.2)
-     - 330.2 (307.9 to 368.1)
+     - 523.3 (494.2 to 556.4)
+     - 397.0 (370.5 to 422.6)
+     - 324.5 (299.3 to 345.2)
    * - Slice, the top's own flops
      - 1,422
-     - 540.9 (527.0 to 581.4)
-     - 410.3 (395.8 to 446.2)
-     - 335.1 (320.4 to 368.1)
+     - 528.0 (509.2 to 556.4)
+     - 401.0 (385.7 to 422.6)
+     - 327.7 (312.1 to 345.2)
    * - Slice, flops of ``u_lane0``
      - 3,757
-     - 528.4 (516.1 to 541.4)
-     - 402.0 (391.7 to 412.4)
-     - 329.5 (319.4 to 338.3)
+     - 528.2 (515.8 to 541.2)
+     - 401.7 (391.3 to 412.1)
+     - 329.2 (319.2 to 338.1)
    * - Slice, flops of ``u_lane1``
      - 3,757
-     - 529.6 (517.3 to 542.6)
-     - 403.1 (392.8 to 413.5)
-     - 330.6 (320.5 to 339.4)
+     - 526.9 (514.6 to 539.9)
+     - 400.4 (390.0 to 410.8)
+     - 328.0 (318.0 to 336.8)
    * - Slice, flops of ``u_lane2``
      - 3,757
-     - 534.9 (522.6 to 547.9)
-     - 407.4 (397.0 to 417.8)
-     - 334.4 (324.4 to 343.2)
+     - 521.8 (509.5 to 534.9)
+     - 396.7 (386.3 to 407.1)
+     - 325.0 (314.9 to 333.8)
    * - Slice, flops of ``u_lane3``
      - 3,757
-     - 533.3 (521.0 to 546.3)
-     - 405.8 (395.5 to 416.3)
-     - 333.0 (322.9 to 341.8)
+     - 519.7 (507.3 to 532.7)
+     - 394.7 (384.3 to 405.1)
+     - 323.0 (313.0 to 331.9)
    * - Slice, flops of ``u_monitor``
      - 4,611
-     - 527.7 (504.7 to 541.4)
-     - 397.8 (379.7 to 407.1)
-     - 323.3 (307.9 to 330.0)
+     - 518.9 (494.2 to 531.6)
+     - 391.1 (370.5 to 401.9)
+     - 317.6 (299.3 to 327.6)
 
 These come from ``scripts/clock_insertion.tcl`` in OpenSTA, one
 corner a session, on the final netlists and parasitics of every level, each
@@ -266,14 +266,14 @@ partition's read once for each of its instances, as
 the sign-off command's SDC helper takes it. The slice's flow aims the
 partitions 12 ps before the mean of the top's own flops, against a shift that
 routing makes (runs/slice_recovery_01.rst). At SS the lanes' flops are
-clocked from 6.0 to 12.5 ps before that mean and the monitor's 13.2 ps before
-it. The top's own flops spread over 54 ps, the latest at 581.4 ps. With the
-5% OCV derate the mean late arrival over every flop is 567.1 ps at SS,
-430.1 ps at TT and 351.5 ps at FF, which is what the project's own clock
+clocked from 0.2 ps after to 8.3 ps before that mean and the monitor's 9.1 ps
+before it. The top's own flops spread over 47 ps, the latest at 556.4 ps.
+With the 5% OCV derate the mean late arrival over every flop is 558.6 ps at
+SS, 423.2 ps at TT and 345.5 ps at FF, which is what the project's own clock
 check takes.
 
 The port budgets count from the clock at a register of the top near the mean
-of the top's own flops, which is 540.9 ps after the ``clk`` pin at SS. The
+of the top's own flops, which is 528.0 ps after the ``clk`` pin at SS. The
 chip's tree should therefore reach a slice's ``clk`` pin that much ahead of
 the chip registers that face that slice, so that both sides are clocked
 together. The hand-off Liberty models carry the slice's own tree as
@@ -298,11 +298,11 @@ the partition.
      - 268.8 (256.4 to 281.8)
      - 200.5 (190.1 to 210.9)
      - 161.2 (151.2 to 170.0)
-   * - ``alb_monitor`` (monitor_final_12)
+   * - ``alb_monitor`` (monitor_final_13)
      - 4,611
-     - 267.0 (244.0 to 280.8)
-     - 198.6 (180.5 to 207.9)
-     - 159.7 (144.3 to 166.4)
+     - 271.4 (246.6 to 284.1)
+     - 202.0 (181.4 to 212.7)
+     - 162.5 (144.2 to 172.5)
 
 Port budgets
 ------------
@@ -334,7 +334,7 @@ Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs see the load shown.
 
 In the shift mode every port has 4 ns of the 10 ns period. These budgets are
 the specification's and are fixed. The partitions' own budgets, against which
-lane_final_09 and monitor_final_12 were built, are in Kaposvar-ALB port
+lane_final_09 and monitor_final_13 were built, are in Kaposvar-ALB port
 budgets (Lane and Monitor).
 
 Every slice port except ``clk``, ``scan_en`` and the scan chains is
@@ -388,23 +388,23 @@ testbench's workload run at TT.
      - 36.62
      - lane_final_09
    * - ``alb_monitor``
-     - 0.25%
-     - 24.50
-     - monitor_final_12
+     - 0.30%
+     - 24.54
+     - monitor_final_13
    * - ``alb_slice``
-     - 1.04% on ``VDD``
-     - 174.86
-     - slice_final_14
+     - 1.05% on ``VDD``
+     - 175.04
+     - slice_final_15
 
 The slice's figure counts each lane at 36.62 mW and the monitor at
-24.50 mW from their own sign-off, and the top's own logic takes the
-remaining 3.90 mW.
+24.54 mW from their own sign-off, and the top's own logic takes the
+remaining 4.02 mW.
 
 The slice's IR figure rests on the bump array that the specification
 assumes (Clock, power and test). The bumps lie on a 50 um grid, ``VDD`` and
 ``VSS`` in a checkerboard with ``VDD`` on the grid's origin, with 16 um round
 pads, and the origin is half a pitch (25 um) in from the die's lower-left
-corner. On the die of slice_final_14 that gives 35 pads that overlap the
+corner. On the die of slice_final_15 that gives 35 pads that overlap the
 slice, seven columns by five rows, 18 for ``VDD`` and 17 for ``VSS``. The
 fifth row is centred 4.41 um beyond the north edge. Each pad feeds the M9
 straps of its own net at points 2 um apart, wherever a strap's full width
@@ -512,18 +512,18 @@ after the clock tree, so their lengths differ from chain to chain.
    * - 24 to 29
      - monitor
      - west
-     - 799, 761, 754, 773, 770, 754 (monitor_final_12)
+     - 784, 777, 757, 744, 800, 749 (monitor_final_13)
    * - 30 to 33
      - top
      - west
-     - 392, 311, 373, 346 (slice_final_14)
+     - 385, 331, 359, 347 (slice_final_15)
    * - ``scan_en``
      - every chain
      - west
      -
 
 The chains hold 21,061 flops, 3,757 in each lane, 4,611 in the monitor and
-1,422 in the top. The longest chain, 799 flops on bit 24, is within the
+1,422 in the top. The longest chain, 800 flops on bit 28, is at the
 specification's limit of 800. A chain shifts from each flop's inverted
 output (QN) into the next flop's scan input through buffers only, and the
 top adds only buffers between the slice's scan pins and the partitions', so
@@ -630,7 +630,7 @@ Not done yet:
   copies to the bump grid,
 * timing of a mirrored copy.
 
-Two figures of the project's own clock check on slice_final_14 lie close to
-their limits. The slice's clock slew is 51.8 ps at SS against 60 ps, and its
-port registers lie up to 28.5 ps before the mean of all flops at SS, against
+Two figures of the project's own clock check on slice_final_15 lie close to
+their limits. The slice's clock slew is 53.1 ps at SS against 60 ps, and its
+port registers lie up to 28.7 ps before the mean of all flops at SS, against
 30 ps.

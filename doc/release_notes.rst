@@ -4,8 +4,8 @@ Kaposvar-ALB release notes
 After release 1.1 (at head, in no release)
 ------------------------------------------
 
-Head's layouts are lane_final_09, monitor_final_12 and slice_final_14
-(runs/budgets_context_01.rst). Every level ends in SIGNOFF PASS with its own
+Head's layouts are lane_final_09, monitor_final_13 and slice_final_15
+(runs/budgets_context_01.rst, runs/budgets_context_02.rst). Every level ends in SIGNOFF PASS with its own
 checks passing, and flat timing passes, but they were built in the working
 checkout and no release holds them until one ``make signoff`` and one
 ``make handoff`` from a clean checkout, and ``signoff run --release`` on
@@ -29,8 +29,9 @@ Port budgets (review finding 30, doc/budgets.rst):
   without the slice's cap: descriptor inputs 425 ps, path outputs 360 ps,
   scan inputs 575 ps, scan outputs 510 ps, band inputs 465 ps, band outputs
   415 ps. Each covers its context on head's layouts.
-- The monitor's south ports take 470 ps. Their outputs are covered, but the
-  inputs use 507.2 ps in context, which is open.
+- The monitor's south ports take the same rule's budgets: inputs 535 ps and
+  outputs 485 ps. The top pads the inputs with its hold buffers as well as
+  the port buffer. Both cover their context on head's layouts.
 
 Flow changes since 6714baa (runs/partition_recovery_01.rst): the
 partitions' VT swap wants 25 ps of setup and leaves registers, latches and

@@ -78,3 +78,6 @@ What is left
 The monitor closes against the rule's budgets with more setup slack than
 before. Head needs the two budgets committed, and the monitor and the slice
 built and signed off on them in one run, before the miss is closed.
+
+Head took these budgets at f09c07a, and these builds became monitor_final_13
+and slice_final_15 (runs/budgets_context_02.rst).

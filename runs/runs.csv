@@ -124,3 +124,5 @@ slice_grt_14,alb_slice,global route (936 tree-step and 122 global-route hold buf
 slice_final_14,alb_slice,final (on lane_final_09 and monitor_final_12; 1110 hold buffers; SIGNOFF PASS 29; own checks pass: port registers -28.5 ps of 30; power 174.86 mW; flat setup +25.8 ps hold +7.6 ps),39.1,0.0,9.8,0,0,55775,37.2,11.3,1310.4,11.3
 monitor_trial_13,alb_monitor,final (scratch clone: south inputs 535 ps and outputs 485 ps; 415 hold buffers; SIGNOFF PASS 28; own checks pass; power 24.54 mW; not on main),28.4,0.0,7.4,0,0,6568,28.4,8.1,,8.1
 slice_trial_20,alb_slice,final (scratch clone on lane_final_09 and monitor_trial_13; 951 hold buffers; flat setup +28.4 ps hold +5.0 ps; sign-off not finished),38.8,0.0,9.7,0,0,55767,,,,
+monitor_final_13,alb_monitor,final (the build of monitor_trial_13 kept on content hash at f09c07a; south inputs 535 ps and outputs 485 ps; 415 hold buffers; SIGNOFF PASS 28; own checks pass: chains 744 to 800; power 24.54 mW; south groups cover their context),28.4,0.0,7.4,0,0,6568,28.4,8.1,3511.8,8.1
+slice_final_15,alb_slice,final (the build of slice_trial_20 kept on content hash at f09c07a; on lane_final_09 and monitor_final_13; 951 hold buffers; SIGNOFF PASS 29; own checks pass: port registers -28.7 ps of 30; power 175.04 mW; flat setup +28.4 ps hold +5.0 ps),38.8,0.0,9.7,0,0,55767,46.8,9.7,1656.8,9.7

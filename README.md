@@ -10,7 +10,7 @@ the configuration packets, the register bus and the metric broadcast. The
 specification is doc/spec.rst and the ports and registers are in
 doc/interface.rst.
 
-![Slice after routing (slice_final_14)](runs/slice_final.png)
+![Slice after routing (slice_final_15)](runs/slice_final.png)
 
 ## Current state
 
@@ -24,11 +24,10 @@ fails before it (runs/monitor_repairs_01.rst):
 
 The partitions' port budgets include what the top adds before their pins
 (doc/budgets.rst). The layouts of head are lane_final_09,
-monitor_final_12 and slice_final_14 (runs/budgets_context_01.rst). Every
-level ends in SIGNOFF PASS, every own check passes, and flat timing passes in
-both modes. The lane's budgets cover their context on every group. The
-monitor's south inputs do not: they use 507.2 ps in context against their
-470 ps budget (What is open).
+monitor_final_13 and slice_final_15 (runs/budgets_context_01.rst,
+runs/budgets_context_02.rst). Every level ends in SIGNOFF PASS, every own
+check passes, flat timing passes in both modes, and every partition port
+group's budget covers its context.
 
 These layouts were built in the working checkout, so they are in no release.
 Release 1.1 (6714baa) carries both RTL faults.
@@ -50,9 +49,10 @@ Both are described in doc/release_notes.rst.
 
 ## Targets and results
 
-Figures come from lane_final_09, monitor_final_12 and slice_final_14, as
+Figures come from lane_final_09, monitor_final_13 and slice_final_15, as
 their sign-off recorded them in runs/signoff.csv
-(runs/budgets_context_01.rst), unless a run is named.
+(runs/budgets_context_01.rst, runs/budgets_context_02.rst), unless a run is
+named.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -60,23 +60,23 @@ their sign-off recorded them in runs/signoff.csv
 | Descriptor to path | 8 cycles or less | 7 | bench, every run |
 | Dead path after the probe timeout | 8.0 us or less | 6.653 us (worst case 7.93 us by derivation) | bench, dead_line; review finding 17 |
 | Dead path while other destinations keep changing | 8.0 us or less | 2.207 us | bench, retry_drops (phase urgent_order); review finding 28 |
-| Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 90%; slice 96.7%, 100% | signoff mutants (the monitor with run queue's phase round_robin_share, --only mutants; 90% in its recorded sign-off) |
+| Mutants caught, all / control | 85% / 70% | lane 100%, 90%; monitor 93.3%, 90%; slice 96.7%, 100% | signoff mutants |
 | Coverage, lines / branches | 90% / 90% | lane 98.9%, 98.4%; monitor 99.1%, 98.6%; slice 99.5%, 99.2% | signoff coverage |
-| Setup at SS, 833 ps | 0 ps | lane +28.6 ps, monitor +25.8 ps, slice +37.2 ps; flat +25.8 ps | signoff slack; scripts/flat_timing.tcl |
-| Hold at FF | 0 ps | lane +10.7 ps, monitor +7.6 ps, slice +11.3 ps; flat +7.6 ps | signoff slack; scripts/flat_timing.tcl |
-| Slew | 320 ps (Liberty) | worst 295.4 ps (lane), 271.6 ps (monitor), 308.2 ps (slice) at SS | flow's final report |
-| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.26%, monitor 0.25%, slice 1.04% | signoff ir |
-| Power (SRAMs at 4 and 5 mW) | none | lane 36.62 mW, monitor 24.50 mW, slice 174.86 mW | signoff power |
+| Setup at SS, 833 ps | 0 ps | lane +28.6 ps, monitor +28.4 ps, slice +46.8 ps; flat +28.4 ps | signoff slack; scripts/flat_timing.tcl |
+| Hold at FF | 0 ps | lane +10.7 ps, monitor +8.1 ps, slice +9.7 ps; flat +5.0 ps | signoff slack; scripts/flat_timing.tcl |
+| Slew | 320 ps (Liberty) | worst 295.4 ps (lane), 272.2 ps (monitor), 292.6 ps (slice) at SS | flow's final report |
+| Static IR drop | 1.0% a partition, 2.0% the top | lane 0.26%, monitor 0.30%, slice 1.05% | signoff ir |
+| Power (SRAMs at 4 and 5 mW) | none | lane 36.62 mW, monitor 24.54 mW, slice 175.04 mW | signoff power |
 | Die area | lane 11,044, monitor 10,861, slice 72,511 um2 | 10,972.7, 10,860.9, 72,212.3 um2 | signoff goals |
-| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 50.0 ps, slice 51.8 ps (SS) | scripts/clock_tree_check.tcl |
-| Port-register skew | 30 ps (own check) | lane +14.4 ps, monitor -25.5 ps, slice -28.5 ps (SS) | scripts/clock_tree_check.tcl |
-| SLVT share | 25% of cells | lane 16.4%, monitor 11.0%, top 3.7% | check_floorplan |
-| Scan chains | 800 flops or less | lane 582 to 675, monitor 754 to 799, top 311 to 392 | check_floorplan, scan_shift |
+| Clock slew, every pin, every corner | 60 ps (own check) | lane 51.1 ps, monitor 48.7 ps, slice 53.1 ps (SS) | scripts/clock_tree_check.tcl |
+| Port-register skew | 30 ps (own check) | lane +14.4 ps, monitor -25.1 ps, slice -28.7 ps (SS) | scripts/clock_tree_check.tcl |
+| SLVT share | 25% of cells | lane 16.4%, monitor 10.8%, top 3.7% | check_floorplan |
+| Scan chains | 800 flops or less | lane 582 to 675, monitor 744 to 800, top 331 to 385 | check_floorplan, scan_shift |
 | Channels | 10 um or less | 7 channels, none over 10 um; band 9.88 um | channel_check |
 | Starting utilization | 56% | lane 56.1%, monitor 56.9% | check_floorplan |
-| Lane port budgets cover their context | every group | every group, 9.0 ps (scan inputs) to 209.3 ps to spare | scripts/lane_budget.tcl; doc/budgets.rst |
-| Monitor port budgets cover their context | every group | south outputs 15.4 ps to spare; south inputs 37.2 ps short (miss) | scripts/lane_budget.tcl; doc/budgets.rst |
-| Hold buffers | none | lane 760, monitor 418, top 1,110 | flow summaries (runs/*_final_summary.txt) |
+| Lane port budgets cover their context | every group | every group, 28.0 ps (path outputs) to 162.0 ps to spare | scripts/lane_budget.tcl; doc/budgets.rst |
+| Monitor port budgets cover their context | every group | south inputs 29.1 ps and outputs 31.7 ps to spare | scripts/lane_budget.tcl; doc/budgets.rst |
+| Hold buffers | none | lane 760, monitor 415, top 951 | flow summaries (runs/*_final_summary.txt) |
 
 Figures on paths that touch an SRAM rest on its typical-only view with a 10%
 derate, so they are estimates. The slice's IR figure uses feed points under an
@@ -119,34 +119,35 @@ The partitions' budgets are in doc/budgets.rst, with the figures measured in
 context on the current layouts. Every lane group takes the worst external
 delay measured in context on the same path, rounded up to 10 ps, plus 25 ps,
 from the first flat timing (review finding 30), and its constraints are
-frozen. The monitor's south ports take the slice's 420 ps plus the top's
-port buffer and wire, 470 ps.
+frozen. The monitor's south ports take the same rule's budgets, 535 ps for
+inputs and 485 ps for outputs, from their figures on slice_final_14
+(runs/budgets_context_02.rst).
 
 ## What is open
 
-- The monitor's south inputs use 507.2 ps in context (``prb_rsp_dest[1]``,
-  behind the top's port buffer and hold buffers) against their 470 ps
-  budget. The rule gives 535 ps. The monitor as built would meet it (its worst
-  south-input path alone has 96.3 ps at 470 ps), but its constraints and
-  layout must be made again with 535 ps, and the slice on it. A trial in a
-  scratch clone, monitor_trial_13 at 535 ps in and 485 ps out, ends in SIGNOFF
-  PASS with setup +28.4 ps and hold +8.1 ps; the slice built on it reads flat
-  setup +28.4 ps and hold +5.0 ps, and was not signed off
-  (runs/monitor_budget_trial_01.rst).
 - No release holds the repairs: one `make signoff` and one `make handoff`
   from a clean checkout, and `signoff run --release` on every level, are
   still to run.
-- Top hold buffers: 1,110 in slice_final_14, against 854 in release
-  1.1. 706 of them sit on the slice's input ports, whose minimum budgets are 0 ps (scripts/hold_classes.tcl). The lane's views are new, and the partitions' hold offsets at the slice (16 ps) were measured on earlier views.
-- Port registers lie 28.5 ps (slice) and 25.5 ps (monitor) before the mean
-  flop arrival at SS, against the clock check's 30 ps.
+- Top hold buffers: 951 in slice_final_15, against 854 in release 1.1.
+  616 of them sit on the slice's input ports, whose minimum budgets are 0 ps
+  (scripts/hold_classes.tcl). The partitions' hold offsets at the slice
+  (16 ps) were measured on earlier views.
+- Flat hold is +5.0 ps, on a lane's descriptor input (``dsc0_hash[14]``);
+  the lane alone reads 16.0 ps there.
+- The bench's twelve runs take about 36 s alone, and took 54 s (monitor)
+  and 46 s (slice) in the sign-offs of runs/budgets_context_02.rst, beside
+  other runs; over 40 s sign-off notes that gatesim and mutants slow down.
+- Port registers lie 28.7 ps (slice) and 25.1 ps (monitor) before the mean
+  flop arrival at SS, against the clock check's 30 ps. The monitor's longest
+  scan chain holds 800 flops, the specification's limit.
 - The slice's input hold at the lanes and the decoder rests on the one
   register that the ports' budgets count from, and moves with it and with the
   partitions' views. `cfg_in_data`'s 0 ps minimum budget, which is the chip's
   interface, takes many of the top's hold buffers.
-- The context takes 6.2 ps more hold at the lane's descriptor inputs and
-  38.1 ps more at its band outputs than the lane's 0 ps minimum budgets allow
-  for; the lane's own hold slack covers both (doc/budgets.rst).
+- The context takes 11.0 ps more hold at the lane's descriptor inputs,
+  4.4 ps more at its scan inputs and 34.2 ps more at its band outputs than
+  the lane's 0 ps minimum budgets allow for; the lane's own hold slack covers
+  each (doc/budgets.rst).
 - The monitor's band inputs, driven by top registers, arrive after its mean
   clock arrival in flat timing, but keep their 0 ps minimum budget: sign-off
   holds minimum input delays at 0 ps or less.
@@ -187,8 +188,9 @@ layout. Every ECO is a scripted stage that runs on every build (flow/lib).
   slice while the partitions are signed off. From an empty build folder
   and HOME it took 230 minutes for every level, sign-off and flat timing
   included, on 15 cores (runs/power_recovery_01.rst, 25b269b); the 3 h
-  30 min of runs/signoff_clean_04.rst was a partial rebuild. In
-  slice_final_14's sign-off the mutants took 51 of its 70 minutes.
+  30 min of runs/signoff_clean_04.rst was a partial rebuild. The
+  slice's sign-off of slice_final_15 took 43 minutes at 8 jobs, DRC ending
+  last; its mutants ended after 31.
 - signoff/, designs/: the sign-off configurations, their locked limits and
   the design descriptions.
 - scripts/: the project's own checks (floorplan and scan targets, scan shift,
